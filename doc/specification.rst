@@ -1,0 +1,627 @@
+=============================
+Transit-table engine
+=============================
+
+The transit-table engine keeps the stateful load balancer of the switch ASIC consistent while
+a pool's bucket table changes. It serves the eight ingress pipelines with eight copies of one
+hardened slice (``transit_slice``) under a shared top (``transit_engine``), on ASAP7 at 1.0 GHz.
+Each slice accepts one 128-bit lookup per cycle and returns a 32-bit result exactly six cycles
+later at the top's pins. When a bucket is remapped to a new backend, connections that were
+already open on it keep their old backend until all versions under which they could have been
+counted has drained. The slice holds the buckets, a four-way transit tier and a two-way spill
+tier of flows that must keep the new backend, and a pending-insert queue. The top counts live
+connections per version from the slices' count events and the close-event port, retires drained
+versions, and holds the APB registers. The ports, formats, tier codes and registers are given in
+the interface description.
+
+Function
+========
+
+Requests and hashes
+-------------------
+
+A request carries the flow signature (bits 111:0), the pool (bits 119:112) and the TCP flags
+(bits 127:120). A lookup is a new connection when SYN is set and ACK is clear. The key is
+{pool, signature}, 120 bits with the pool in its upper byte. Four CRCs of the key give the
+indices and the tag. Each is computed with the key fed from bit 119 down to bit 0, an initial
+value of 0, a left-shifting register whose feedback is its top bit XOR the input bit, and no
+reflection or final XOR.
+
+=============== ====== ============================================ ==============
+Hash            Width  Polynomial                                   Constant
+=============== ====== ============================================ ==============
+bucket index    8      x^8 + x^2 + x + 1                            0x07
+transit set     7      x^7 + x^3 + 1                                0x09
+spill set       7      x^7 + x^6 + x^5 + x^2 + 1                    0x65
+tag             40     x^40 + x^26 + x^23 + x^17 + x^3 + 1          0x0004820009
+=============== ====== ============================================ ==============
+
+Versions
+--------
+
+Versions are 6-bit numbers on a ring. The top holds the current version V and the oldest live
+version O and broadcasts both to every slice. Every comparison of versions in the design uses one
+of two tests on a version v.
+
+* v is *live* when (v - O) mod 64 <= (V - O) mod 64. Live versions are the ones that a close
+  may name.
+* v is *newer than O* when d = (v - O) mod 64 satisfies 1 <= d <= ((V - O) mod 64) + 1. The
+  upper limit is computed in 7 bits and reaches 64 instead of wrapping to 0.
+
+The newer range runs from O + 1 up to V + 1, because a remap stamps its bucket with V + 1
+before that version is published. Version O itself is not newer. An entry stamped O is
+therefore retired, which is the moment at which its bucket leaves transition.
+
+A version number x is *free* when no slice can still hold a bucket stamp or an entry numbered x
+from an earlier lap of the ring. The top takes x as free when x is not O and either of these
+holds:
+
+* x has not yet been V + 1 since the core reset (for x = V + 2 this holds while V has not
+  wrapped from 63 to 0 and V is at most 62), or
+* every slice has finished a scrub pass since the core reset, and x was not newer than O at the
+  start of the slice's last finished pass, judged with the V and O that the pass latched (Vs and
+  Os). In numbers, d = (x - Os) mod 64 is 0 or larger than ((Vs - Os) mod 64) + 1.
+
+The top tests V + 2, the number that the next publish will bring into the newer range as the
+new V + 1. It must be free before that publish, because a stamp counts as newer as soon as it
+is V + 1, before any remap uses it. The result is shown as STATUS bit 1 (version free). Because
+V + 2 must differ from O, at most 63 versions are live at a time.
+
+Buckets and transition
+----------------------
+
+A slice holds 256 buckets. Each has a current backend, a previous backend, a version stamp, a
+valid bit and parity. A bucket is *in transition* while its previous and current backends differ
+and its stamp is newer than O. A connection that still uses the previous backend may then be
+open, because the connections opened before the remap were counted under the stamp minus one
+or older.
+
+Remap and publish
+-----------------
+
+You remap a bucket with one write to the BUCKET register, which gives the bucket index and both
+backends. You must give the bucket's present current backend as the new previous backend. The
+write needs no read of the slices and completes at any lookup rate. The top checks it against
+its shadow of the 256 bucket stamps and transition states and refuses it with PSLVERR when
+either of these holds:
+
+* the bucket is in transition, because a second remap would lose the backend of the oldest
+  connections, or
+* V + 2 is not free (STATUS bit 1 is 0), so that every accepted remap can be published.
+
+An accepted remap is stamped V + 1 and written into all eight slices on the same clock edge as
+a masked half-word write.
+
+You then publish V + 1 with a write to PUBLISH, which the top refuses with PSLVERR while V + 2
+is not free. A publish is therefore refused under the same ring condition as a remap.
+Because a connection opened before the remap is counted under V or older, the bucket leaves
+transition only when all of those versions have drained and O has reached the stamp.
+
+The shadow holds a stamp, a valid bit and a bit that says whether the two backends differ. The
+top walks the shadow, one entry a cycle, and clears the difference bit of each entry whose
+stamp is no longer newer than O, so that its view matches the aged buckets in the slices. The
+walk covers all 256 entries in 256 cycles. A version number can come back into the newer range
+only after about 60 further publishes. Each publish is an APB access of at least two ``pclk``
+cycles, which makes at least 60 x 20 ns = 1,200 cycles. The walk passes each entry several
+times in between.
+
+Lookup decision
+---------------
+
+A lookup reads the bucket word, the four transit ways at the transit set and the two spill ways
+at the spill set in one cycle. A tier entry matches when it is valid, its parity is good, its
+tag is equal and its version is newer than O. A queue entry matches when its tag, transit set
+and spill set are equal and its version is newer than O. The first case that applies decides the
+result.
+
+========================================== ========== ================ ======== =========================
+Case                                       Backend    Result version   Tier     Count event
+========================================== ========== ================ ======== =========================
+bucket invalid                             0          0                none     no
+bucket parity bad                          0          0                error    no
+pending-queue match                        entry      entry            pending  no
+transit match (lowest way first)           entry      entry            transit  no
+spill match (lowest way first)             entry      entry            spill    no
+new connection, bucket in transition       current    V                tracked  yes, insert queued
+new connection, in transition, queue full  current    V                dropped  yes
+new connection, bucket stable              current    V                new      yes
+other lookup, bucket in transition         previous   bucket stamp     previous no
+other lookup, bucket stable                current    bucket stamp     bucket   no
+========================================== ========== ================ ======== =========================
+
+A new connection that matches an entry in the queue or in a tier is a reopened connection. It
+returns the entry's backend with version V, keeps the entry's tier code, is counted and raises a
+count event for V. The entry is left as it is. Without this rule a reopened flow would owe no
+close, its version could drain while it is still open, and it would lose its backend.
+
+The result also carries the bucket index, a transition bit (the bucket was in transition at the
+lookup) and a counted bit. The ingress pipeline must return exactly one close, naming the
+result's version, for each result with the counted bit set.
+
+Count events and closes
+-----------------------
+
+Each counted result raises one count event from its slice, with the result's version. The top
+keeps 64 counters of 24 bits. In a three-stage pipeline it registers the slices' events and the
+accepted close lanes, counts them per version, and applies the sum. In a cycle a counter can
+gain up to eight and lose up to four.
+
+* A close for a version that is not live sets ERRORS bit 0 and is ignored.
+* A close that would take a counter below 0 leaves it at 0 and sets ERRORS bit 1.
+* A counter that would pass 2^24 - 1 stays at 2^24 - 1 and sets ERRORS bit 2. From then on it
+  ignores closes until the next core reset, and its version cannot retire early. The ring
+  then stops when it reaches that version.
+
+O advances by one, at most once a cycle, when O is not V, the counter of O is 0 and at least 8
+cycles have passed since the last publish. The 8-cycle drain interval covers the longest path
+from the top's V to the counters (broadcast register, slice input register, decision and event
+register, three update stages, six edges in all), so no count event can arrive for a version
+after it has retired.
+
+The ingress pipelines are reset with ``rst_n``, so no close is owed across a core reset. A stale
+close that still arrived after the reset would set the underflow error if its counter is 0.
+
+Inserts
+-------
+
+A tracked new connection pushes an entry into the pending-insert queue of its slice. The entry
+holds the tag, the transit and spill sets, the bucket's current backend, and the bucket's stamp
+as its version, and it retires exactly when its bucket leaves transition. The queue has
+``QUEUE_DEPTH`` entries (16). Queue match and the insert decision take one cycle, and each
+lookup sees the push of the lookup just before it.
+
+The insert-and-spill controller drains the queue in idle reads, which are cycles without a valid
+lookup at the read stage. It reads the head's transit set and spill set, then writes the entry
+into the lowest free transit way, or else the lowest free spill way, or else drops it and counts
+an insert drop. A way is free when it is invalid, has bad parity or holds a version that is not
+newer than O. Inserts are taken one at a time in queue order. A second insert to the same set
+therefore sees the first one's way as taken. A head whose version is no longer newer than O when its sets
+are read leaves the queue without being written and without being counted, because a retired
+entry written after the scrubber has passed its set could match again a lap later.
+
+A queue entry stays searchable until its write has reached the macro and every lookup that read
+the SRAM in or before the cycle of that write has passed the decision stage. An entry that is
+dropped leaves the queue when the drop is decided.
+
+Scrubber and ageing
+-------------------
+
+The scrubber uses the idle reads that the controller leaves, and runs while CONTROL bit 0 is set.
+It reads set i of all seven macros in one idle read (bucket word i holds buckets 2i and 2i + 1)
+and then writes back only the words that change:
+
+* a tier entry that is valid and not newer than O, or that has bad parity, is overwritten with
+  zero and counted as a scrub free, and bad parity is also counted as a parity error,
+* a bucket whose parity is good, whose stamp is not newer than O and whose backends differ is
+  aged by copying its current backend to its previous backend, with new parity,
+* a bucket with bad parity is left unwritten and counted as a parity error, so it keeps
+  returning tier error until it is rewritten through BUCKET.
+
+Only one read-then-write is open on a set at a time. The scrubber waits while the controller
+holds a set that it wants, and the controller waits while the scrubber holds the set of its
+head. A remap that reaches a bucket word that the scrubber has read but not yet written cancels
+the scrubber's bucket write, and the scrubber repeats that set before it can finish the pass.
+
+After set 127 the slice pulses ``scrub_done`` with the V and O that it latched at the start of
+the pass, and the next pass starts at set 0. While CONTROL bit 0 is clear no set is started, and
+the pass in progress resumes where it stopped.
+
+Initialization pass
+-------------------
+
+After a core reset each slice writes zero into all 128 words of its seven macros, one word of
+each macro per cycle, through the write ports. The pass takes 128 cycles. During the pass the
+read port serves no lookup, and lookups return tier none in the usual six cycles. Because
+an all-zero word is a good invalid entry or a pair of good invalid buckets, lookups also return
+tier none after the pass until buckets are written. The slice then raises ``init_done`` and
+the scrubber starts at set 0.
+
+Sustained full-rate operation
+-----------------------------
+
+A slice looks up one request every cycle without stalls. Inserts and scrubbing use only idle
+reads, which gives these limits when a lookup arrives in every cycle:
+
+* no insert and no scrub pass can happen,
+* up to ``QUEUE_DEPTH`` tracked new connections are held in the queue and served from the
+  pending tier for as long as the full rate lasts, and the next tracked new connection is
+  returned as dropped,
+* publishes and remaps are refused once V + 2 has been V + 1 before and has not been covered by
+  a scrub pass, which happens at the latest 63 publishes after the core reset and otherwise
+  once the passes already finished are used up.
+
+As a user you see the following. A dropped connection gets the current backend on its first
+packet and the previous backend on later ones, and the connection breaks (tier 6, STAT 8). A queued
+connection that finds no free way is broken in the same way later (STAT 9). A refused PUBLISH or
+BUCKET write ends with PSLVERR and STATUS bit 1 is low. You can retry once the load has allowed
+scrub passes. Lookups, results and count events continue at full rate throughout.
+
+Operation without losses needs idle reads in each slice for three things:
+
+* one idle read per tracked new connection, with up to ``QUEUE_DEPTH`` of them waiting,
+* 128 idle reads per scrub pass,
+* enough passes for the ring. A retired version number is free again only after every slice
+  has finished a pass that began after it retired. A pass that is running at retirement does
+  not count. A version therefore needs up to two passes, or 256 idle reads, between its retirement and
+  its return as V + 2.
+
+With at most L live versions and one publish every T cycles, a version retires at the latest
+when V has moved L - 1 past it and comes back as V + 2 when V has moved 62 past it. There are
+therefore at least (63 - L) x T cycles between the two, and the idle share that each slice
+needs is
+
+   idle share >= n + 256 / ((63 - L) x T)
+
+where n is the share of cycles that carry a tracked new connection. For example, with L = 8 and a
+publish every 10 us (T = 10,000 cycles), the scrubber needs 256 / 550,000, or about 0.05% of the
+cycles. Because the ring term is small, the insert term n sets the idle share in practice. Each
+tracked connection also holds a tier entry until its bucket leaves transition, and a slice has
+512 transit and 256 spill entries, of which a flow can use only the four transit ways of its
+transit set and the two spill ways of its spill set.
+
+Pipeline
+========
+
+The pipeline has a fixed length and never stalls. Edges are counted from the edge at which the
+slice registers the request.
+
+===== ===== ==============================================================================
+Edge  Level Stage
+===== ===== ==============================================================================
+1     slice request register
+2     slice hash registers (bucket index, sets, tag, flags), which drive the SRAM read addresses
+3     slice SRAM read of the seven macros, data 218 ps after the edge (typical, plus 10% derate)
+4     slice tier match registers (six tag compares, bucket decode, parity)
+5     slice pending-queue match, insert decision, slice result register
+6     top   top result register, which drives the result pins
+===== ===== ==============================================================================
+
+The result is at the slice's pins five cycles after its request and at the top's pins six
+cycles after its request, within the bound of eight. Queue match and the insert decision share
+edge 5, so that the next lookup sees the push. Whatever can be found one stage early (the
+compare against the queue and against the previous lookup's key) is prepared at edge 4 to close
+edge 5 at 1.0 GHz at the slow corner. The two spare cycles are kept for timing and are not used.
+
+The read port serves the lookup at stage 2 when it is valid. Otherwise it is an idle read, given
+first to the initialization pass, then to the insert-and-spill controller, then to the
+scrubber. The write port of each macro takes a remap first, then the initialization pass, then
+the controller, then the scrubber.
+
+The top's version counters, drain and retire logic and the close port form their own
+three-stage update pipeline.
+
+Memories
+========
+
+Each slice holds seven ``fakeregfile_128x64`` macros, each 128 words of 64 bits with one read
+and one write port, both clocked by ``clk``. The macro is 8.36 x 33.6 um and has its 210 signal
+pins on one long edge on M4. The project has its own model, because the kit's model has the wrong
+ports. Timing figures through the macros are estimates, because only a typical Liberty view
+exists.
+
+============== ============== =====================
+Instance       Contents       Address
+============== ============== =====================
+``u_transit0`` transit way 0  transit set
+``u_transit1`` transit way 1  transit set
+``u_transit2`` transit way 2  transit set
+``u_transit3`` transit way 3  transit set
+``u_spill0``   spill way 0    spill set
+``u_spill1``   spill way 1    spill set
+``u_bucket``   two buckets    bucket index bits 7:1
+============== ============== =====================
+
+A tier word holds one entry (tag, backend, version, valid, parity). A bucket word holds bucket b
+in bits 31:0 when b is even and in bits 63:32 when b is odd. The bit layouts are given in the
+interface description, section Formats.
+
+The design never reads and writes one word of a macro in the same cycle. The project's SRAM
+model returns X on all 64 read bits if that happens, and a collision therefore cannot pass unseen
+in simulation. Because lookups cannot be stalled, a write waits in its write register in each
+cycle in which the read port reads the same word, and lands in the first cycle that does not. For the
+bucket macro the waiting write also overrides the read data of a lookup that reads its word,
+merged under its half-word mask, so that lookups see a remap or an ageing from the cycle after
+the slice accepts it. Tier writes need no override, because the pending queue keeps an insert
+visible until it has landed and all earlier lookups have passed the decision stage, and a scrub
+write only frees entries that no lookup matches.
+
+Clocks and resets
+=================
+
+======== ========================= ============================= ==========================
+Clock    Period                    Uncertainty (hold, setup)     Reaches
+======== ========================= ============================= ==========================
+``clk``  1.0 ns                    10 ps, 30 ps                  slices, macros, top logic
+``pclk`` 10 ns, asynchronous       0.3 ns, 0.3 ns                APB front end
+======== ========================= ============================= ==========================
+
+The APB front end in the ``pclk`` domain passes each access to the register file in the core
+domain over a four-phase request and acknowledge handshake with two-flop synchronizers
+(``sync_2ff``) on both lines. The address and data are held stable for the whole handshake.
+
+``rst_n`` and ``presetn`` are asynchronous inputs, each synchronized by two flip-flops in its
+own domain and then used as a synchronous reset, because the kit's scan flip-flops have no
+asynchronous reset. Both clocks must run while their resets are asserted. Each reset must be
+held low for at least two cycles of its own clock. The cycle counts below hold when the reset
+pin changes at least a setup time before a clock edge, and they are one edge later when it
+changes inside the synchronizer's sampling window.
+
+Core reset
+----------
+
+The core reset passes from ``rst_n`` through the synchronizer, one register at the top and one
+register in each slice. It clears the slices, the counters, V, O, the shadow and the register
+file, and starts the initialization pass. Counting rising edges of ``clk`` after ``rst_n``
+changes:
+
+=================================================== ====================================
+Event                                               Edge
+=================================================== ====================================
+``close_ready`` low (after ``rst_n`` falls)         after edge 3
+top logic enters reset                              4
+slice logic enters reset                            5
+last result given leaves the top result register    5 (``res*_valid`` low from edge 6)
+top logic leaves reset (after ``rst_n`` rises)      4
+slice logic leaves reset                            5, first request that gets a result
+initialization pass writes                          5 to 132
+``init_done`` high at the slice pins                after edge 132
+``close_ready`` high                                after edge 133, first close on edge 134
+=================================================== ====================================
+
+Requests sampled while the slice is in reset get no result. Every request sampled on edge 5
+after ``rst_n`` rises, or later, gets exactly one result six cycles after it. The first result
+therefore leaves the top's result register on edge 10.
+
+The core-ready level (``close_ready``) is synchronized into the ``pclk`` domain. While the front
+end sees it low, it ends each access with PSLVERR and PRDATA 0 by itself. An access whose setup
+phase is sampled at least 40 ns after ``close_ready`` rises is served, and one sampled less than
+10 ns after it is refused. An access that is open when a core reset begins ends with its correct
+answer if the register file had answered it before its reset, and otherwise with PSLVERR,
+because the register file resets its response to the error state. After a core reset the
+register file acts on no request until it has seen the request line low, so an access that was
+open at the reset is never performed late. The effect of a write that was open at the reset is
+lost with the rest of the core state.
+
+APB reset
+---------
+
+An APB reset resets only the front end. It has no effect on lookups, results, counters, V, O or
+the registers. Counting rising edges of ``pclk`` after ``presetn`` changes, the front end enters
+reset on edge 3 after the fall and serves an access whose setup phase is sampled on edge 3 after
+the rise or later. During the reset PREADY is low and no access completes. An access cut by the
+reset is abandoned. The register file sees its request fall, drops its acknowledge and any answer
+it had not yet returned. A write cut this way has taken effect if the register file had already
+received it, and not otherwise. The front end raises no new request until it has seen the old
+acknowledge fall. The first access after the reset is served correctly but can take a few
+more ``pclk`` cycles.
+
+Modes
+=====
+
+===================== ============================================================================
+Mode                  Use
+===================== ============================================================================
+``func``              functional timing with the first revision's port delays
+``func_r2``           functional timing with the second revision's port delays
+``shift``             scan shift, ``scan_en`` at 1 and both clocks at 5 ns (200 MHz)
+===================== ============================================================================
+
+Each slice has four scan chains in the ``clk`` domain. The top threads slice chain k through
+the slices of a row, south row for chains 0 to 3 (``u_slice0``, ``u_slice2``, ``u_slice4``,
+``u_slice6``) and north row for chains 4 to 7 (``u_slice1``, ``u_slice3``, ``u_slice5``,
+``u_slice7``). Chains 8 and 9 hold the top's own ``clk`` flip-flops and chain 10 its ``pclk``
+flip-flops, so that no chain mixes clocks. Clock gates are ``ICGx*`` cells whose test enable is
+tied to ``scan_en``. The kit's scan flip-flops (``SDFH``) have only an inverted output. Each
+cell inverts the shifted data, and the polarity at ``scan_out`` depends on the chain's length.
+
+Floorplan and clocking
+======================
+
+Slice
+-----
+
+The slice is about 132 x 74 um. The seven macros stand upright along the north edge in mirrored
+pairs whose pin edges face a shared channel of about 8 um. From west to east they are
+``u_transit0`` and ``u_transit1``, ``u_transit2`` and ``u_transit3``, ``u_bucket`` with a
+channel of its own on its pin side, and ``u_spill0`` and ``u_spill1``. Tier match sits under the
+macro row, the hash logic beside the request pins, and the queue and decision logic between them
+and the result pins.
+
+All ports are on the south edge, from west to east in the order of the slice port table in the
+interface description (request, result, broadcast, event, scrub, statistics, clock, reset,
+scan). Signals use M1 to M6. The power grid has M1 and M2 rails, M5 straps that also cross the
+macros' M4 power stripes, and M6 straps that are the slice's supply pins.
+
+The slice builds its own clock tree from its ``clk`` pin, with the macros' clock pins on the
+register tree. RVT is the primary threshold, and LVT and SLVT are used for repair.
+
+Top
+---
+
+The top is about 576 x 192 um and holds two rows of four slices, all in R0 so that their ports
+face south, with 12 um channels between columns and between rows. Column c holds pipeline 2c in
+the south row and pipeline 2c + 1 in the north row. A 24 um strip along the south edge holds
+the top's own logic in bands placed at 56%. The counters, the bucket shadow, the broadcast
+registers, the capture registers for the slices' outputs and the 264 result registers form one
+group at the centre beside the clock root. The APB front end and the register file sit at the
+west end. The rest of the strip is kept for pin escapes and for the second revision's result
+bundle.
+
+From west to east the south edge carries pipelines 0 to 3, then ``clk``, ``rst_n`` and the close
+port, then pipelines 4 to 7. Each pipeline's pins are ``reqN_valid``, ``reqN_data``,
+``resN_valid`` and ``resN_data`` in that order, and the pins of column c lie under that column.
+APB enters on the west edge and the scan pins are on the north edge. In the second revision the
+eight result buses move to the east end of the south edge, under column 3, in the order that the
+chip floorplan gives. All other pins stay where they are.
+
+North-row buses cross the south row on M7, which is vertical, and make their horizontal jog to
+the north slice's pins in the strip. The north slices' other signals run in the channel between
+the rows and down the channel at the centre of the top. Horizontal top routing exists only in
+the strip and the channels. Top signals use M1 to M7. Power comes down from M9 (vertical) and M8
+(horizontal) straps, which are the top's supply pins, through M7 straps to the slices' M6 pins.
+
+The top's clock tree feeds the eight slice ``clk`` pins from the centre of the strip and
+balances them against the slices' insertion delay read from their timing views. The top's own
+registers hang on the same tree.
+
+Second revision
+---------------
+
+The second revision is an ECO on the routed slice and top databases. It moves the result pins,
+raises the request input delay to 500 ps and the result output delay to 550 ps, and may resize,
+buffer or move up to 3% of a slice's instances and 12% of the top's, with no new flip-flops.
+Clock trees, macros, outlines and the other pins stay frozen, and the ECO is proved equivalent to
+the unchanged RTL. The central result registers and the slice port budgets below are sized for
+it, and the ECO does not need to move a register. Its sign-off configurations name the functional
+mode ``func_r2``, so that their own port budgets bind ahead of the first revision's.
+
+Sizes and margins
+=================
+
+Slice outline
+-------------
+
+The slice's cells are estimated at 24,000, or 3,100 um2. One macro is 8.36 x 33.6 = 280.9 um2,
+and seven make 1,966 um2. At 52% starting utilization the core needs
+(3,100 + 1,966) / 0.52 = 9,743 um2. An aspect of about 1.8:1 gives 132 x 74 um = 9,768 um2, or
+51.9% utilization.
+
+Macro row and pin channels
+--------------------------
+
+The row is 7 x 8.36 + 4 x 8 = 90.5 um wide (seven macros and four pin channels) and 33.6 um deep.
+That leaves about 41 um of the north edge for halos and cells beside the row and 40 um of depth
+under it for tier match and the rest of the logic. With the channels kept free of cells, the
+cells sit at 3,100 / (9,768 - 90.5 x 33.6) = 46% density.
+
+A macro's 210 signal pins sit on its long edge at a pitch of 0.144 um. A tier macro's write mask
+is tied to all ones and the bucket macro's takes two half-word enables. Each macro therefore has
+146 routed nets (read and write data, two addresses, two enables, two clocks), and a pair puts 292
+nets into its channel. The nets leave the channel southwards on vertical tracks. An 8 um channel
+has 8 / 0.036 = 222 M3 tracks and 8 / 0.048 = 166 M5 tracks, 388 in all, of which the pair uses
+75%. A 6 um channel would have 291 tracks and be full. M5 over the macro bodies is free of
+obstructions and takes the overflow where a channel is locally crowded.
+
+Top outline
+-----------
+
+Four slice columns and three channels are 4 x 132 + 3 x 12 = 564 um wide, which with a 6 um
+margin at each end gives 576 um. Two slice rows, the channel between them and the strip are
+74 + 12 + 74 + 24 = 184 um deep, which with an 8 um margin on the north edge gives 192 um.
+The aspect is 576 / 192 = 3.0.
+
+The top's own logic is estimated at 17,000 cells. At the slice's mean of 0.13 um2 per cell that is
+about 2,200 um2, and at 56% it needs about 3,900 um2. The strip is 576 x 24 = 13,824 um2, so
+the logic bands take about 28% of it, or about 160 um of its length at full height.
+
+The strip's 24 um give 500 horizontal tracks on M4 and 375 on M6 (M2 is left to the cells). The
+busiest cut is just east of the centre in the second revision. It carries the 264-bit result
+bundle to the east end, the results of the south slices 4 and 6 (66), their other outputs
+(2 x 53 = 106) and the broadcast (60), about 500 wires or 57% of the 875 tracks. The 12 um row
+channel has 437 tracks on M4 and M6 and carries the same traffic for the north slices 5 and 7
+without the bundle, about 232 wires or 53%.
+
+Pins
+----
+
+The south edge carries 8 x (1 + 128 + 1 + 32) = 1,296 pipeline pins, 34 close-port pins, ``clk``
+and ``rst_n``, or 1,332 pins. Pins on the south edges are placed on M5 tracks (0.048 um).
+
+============================ ======= ============ =================================
+Edge                          Pins    Span (um)    Pitch
+============================ ======= ============ =================================
+top south, under a column     324     132          0.384 um (8 tracks), 124 um used
+top south, centre             36      12           0.288 um (6 tracks)
+top south, column 3, rev. 2   522     132          0.192 um (4 tracks) at the closest
+top west (APB)                83      192          0.48 um on M4 over the south 40 um
+top north (scan)              23      576          about 25 um
+slice south                   286     132          0.432 um (9 tracks), 124 um used
+============================ ======= ============ =================================
+
+In the second revision the 264 result pins take the 66 places under column 3 that the result
+pins of pipelines 6 and 7 leave and the places halfway between the frozen request pins of those
+pipelines. No frozen pin moves.
+
+Port budgets
+------------
+
+The slice's port budgets are counted from the mean clock arrival at its pins and are the same in
+both revisions. An input budget is the latest arrival that the slice accepts at its pin. An
+output budget is the share of the cycle that the top takes after the slice's pin. Buffered wire
+delay at the slow corner is taken as about 0.6 ps/um on M7, 0.8 ps/um on M6 and 1.0 ps/um on M4,
+and a register's clock-to-output delay as about 60 ps.
+
+Requests go from the top's pins straight to the slice's request register. The route to a south
+slice is about 30 um. The route to a north slice is 110 um up (strip, south slice and channel)
+plus a jog of up to 62 um, because both slices of a column have their request pins at the same
+place while the top's pins of pipeline 2c + 1 lie east of those of pipeline 2c, about 172 um in
+all.
+
+The table gives the arrival at the slice's pin for inputs, and the top's need after the slice's
+pin (wire, register setup of about 30 ps, 30 ps uncertainty) for outputs.
+
+============================================== ============= ============= ======== ==============
+Path                                           Revision 1    Revision 2    Budget   Margin (1, 2)
+============================================== ============= ============= ======== ==============
+request to a north slice, 172 um on M7         510 ps        610 ps        700 ps   190, 90 ps
+same route at 1.0 ps/um                        572 ps        672 ps        700 ps   128, 28 ps
+request to a south slice, 30 um                430 ps        530 ps        700 ps   270, 170 ps
+slice result to top result register, 330 um    390 ps        390 ps        600 ps   210, 210 ps
+broadcast from the centre group, 330 um        390 ps        390 ps        500 ps   110, 110 ps
+slice output to the centre group, 330 um       390 ps        390 ps        500 ps   110, 110 ps
+============================================== ============= ============= ======== ==============
+
+The request arrivals are the input delay (400 ps, then 500 ps) plus the wire. The 330 um routes
+join a north slice of column 0 or 3 to the centre group (110 um up and about 220 um across).
+The slice therefore has 1,000 - 700 - 30 = 270 ps from its request pin to its request
+register, and 1,000 - 600 - 30 = 370 ps from its result register to its result pin. The result budget does
+not change with the revision, because the result registers and the slice pins stay where they
+are. The second revision's higher output delay falls on the run from the top's result register
+to its pin. The close port's pins lie beside the centre group, and its 450 ps input and output
+delays leave more than 400 ps for a route of a few tens of um.
+
+============================================ ============ ============
+Top result register to pin                   Revision 1   Revision 2
+============================================ ============ ============
+available (1,000 - output delay - 30)        520 ps       420 ps
+longest run from the centre group            265 um       290 um
+clock-to-output plus wire at 1.0 ps/um       325 ps       350 ps
+margin at 1.0 ps/um                          195 ps       70 ps
+margin at 0.8 ps/um (M6)                     248 ps       128 ps
+============================================ ============ ============
+
+A result register placed under column 0 would be 440 to 500 um from its second-revision pin,
+about 385 ps on M6 and 480 ps on M4 against 420 ps, and the frozen clock tree keeps the ECO from
+moving it. The registers therefore sit at the centre from the start. All broadcast signals
+leave from registers of the centre group and all slice outputs are captured there, because a
+route from the west end to a north slice of column 3 is about 600 um and would not fit in the
+500 ps budget.
+
+IR drop
+-------
+
+Because the static drops of the slice's grid and of the top's grid add, the 2% per rail is
+shared as 1.0% of the supply in the slice (from its M6 supply pins to its cells and macro pins) and 1.0%
+in the top (from its M8 and M9 supply pins to the slices' M6 pins). Each slice draws 7 x 2 = 14
+mW in its macros and eight slices 112 mW, which the top's grid carries on its thick upper
+layers.
+
+Threshold mix
+-------------
+
+At most 35% of the cells of each level are SLVT, which is 8,400 of the estimated 24,000 in a
+slice and 5,950 of the estimated 17,000 in the top's own logic.
+
+Size
+====
+
+The figures below are filled in from the synthesis runs.
+
+============================= ======================== =================
+Item                          Plan                     Synthesis
+============================= ======================== =================
+``QUEUE_DEPTH``               16 (8 to 32 accepted)    16
+cells per ``transit_slice``   24,000                   to be measured
+cells of ``transit_engine``   17,000                   to be measured
+cells of the whole engine     209,000                  to be measured
+============================= ======================== =================
