@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/engine/config.mk",
     "sdc": [
-      "constraints/transit_engine.sdc",
-      "constraints/transit_engine_shift.sdc"
+      "constraints/transit_engine.sdc"
     ]
   },
   "goal": {

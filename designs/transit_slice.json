@@ -73,8 +73,7 @@
   "flow": {
     "config": "flow/slice/config.mk",
     "sdc": [
-      "constraints/transit_slice.sdc",
-      "constraints/transit_slice_shift.sdc"
+      "constraints/transit_slice.sdc"
     ]
   },
   "goal": {

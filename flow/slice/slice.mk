@@ -1,0 +1,71 @@
+# Transit slice hardening
+
+SLICE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_HOME ?= /opt/orfs/flow
+SLICE_WORK := $(SLICE_ROOT)/build/transit_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/transit_slice/base
+
+# DFFHQx4 has no scan twin, and the platform's own list would replace one set in config.mk.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(SLICE_ROOT)/flow/slice/config.mk \
+	WORK_HOME=$(SLICE_WORK) \
+	NUM_CORES=8 \
+	DONT_USE_CELLS='$(SLICE_DONT_USE)'
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish
+.PHONY: slice-check-floorplan slice-check-floorplan-fault slice-check-supply-fault
+.PHONY: slice-early slice-ci slice-clean
+
+slice-synth:
+	$(SLICE_ORFS) synth
+
+slice-floorplan:
+	$(SLICE_ORFS) floorplan
+
+slice-place:
+	$(SLICE_ORFS) place
+
+slice-cts:
+	$(SLICE_ORFS) cts
+
+slice-route:
+	$(SLICE_ORFS) route
+
+slice-finish:
+	$(SLICE_ORFS) finish
+
+SLICE_CHECK_ENV = SLICE_RESULTS=$(SLICE_RESULTS) SLICE_CONFIG=flow/slice/config.mk
+SLICE_CHECK = openroad -exit -no_splash -threads 4 scripts/check_slice_floorplan.tcl
+
+slice-check-floorplan:
+	cd $(SLICE_ROOT) && $(SLICE_CHECK_ENV) $(SLICE_CHECK)
+
+# The check must refuse a flipped macro and two swapped pins
+slice-check-floorplan-fault:
+	cd $(SLICE_ROOT) && $(SLICE_CHECK_ENV) SLICE_MUTATION=tests/cases/slice_floorplan_bad_macro_and_pins.tcl \
+		$(SLICE_CHECK) > $(SLICE_WORK)/check_fault.log 2>&1; \
+		status=$$?; cat $(SLICE_WORK)/check_fault.log; test $$status -eq 1 && \
+		grep -q "^FAIL  u_bucket is MY, planned R0" $(SLICE_WORK)/check_fault.log && \
+		grep -q "^FAIL  port order differs at position 0" $(SLICE_WORK)/check_fault.log
+
+# The placed supply check must stop on a macro cut from VDD
+slice-check-supply-fault:
+	cd $(SLICE_ROOT) && echo "read_db $(SLICE_RESULTS)/3_place.odb; \
+		source tests/cases/slice_supply_cut_macro.tcl; source flow/slice/post_place.tcl" \
+		> $(SLICE_WORK)/supply_fault.tcl && \
+		openroad -exit -no_splash -threads 4 $(SLICE_WORK)/supply_fault.tcl > $(SLICE_WORK)/supply_fault.log 2>&1; \
+		status=$$?; grep "Removed\|PSM-00[0-9]*\]" $(SLICE_WORK)/supply_fault.log | head -5; \
+		test $$status -ne 0 && grep -q "ERROR PSM-0069" $(SLICE_WORK)/supply_fault.log
+
+slice-early:
+	cd $(SLICE_ROOT) && signoff run signoff/transit_slice.toml --early $(SLICE_RESULTS)/3_place.odb
+
+# Placement, the floorplan check and the early sign-off, in that order
+slice-ci: slice-place
+	cd $(SLICE_ROOT) && $(SLICE_CHECK_ENV) $(SLICE_CHECK)
+	cd $(SLICE_ROOT) && signoff run signoff/transit_slice.toml --early $(SLICE_RESULTS)/3_place.odb
+
+slice-clean:
+	rm -rf $(SLICE_WORK)/logs $(SLICE_WORK)/objects $(SLICE_WORK)/reports $(SLICE_WORK)/results
