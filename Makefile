@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include flow/slice/slice.mk
 include flow/engine/engine.mk
+include scripts/checks.mk
 
 SIGNOFF_CHECKS_CI := lock,design,bench,mutants
 

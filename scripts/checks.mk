@@ -1,0 +1,65 @@
+# Own checks of the engine's targets
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_WORK := $(CHECKS_ROOT)/build/checks
+CHECKS_SLICE_RESULTS := $(CHECKS_ROOT)/build/transit_slice/results/asap7/transit_slice/base
+CHECKS_OPENROAD := openroad -exit -no_splash -threads 2
+
+# Either database can be named on the command line, and each defaults to its level's newest
+CELLS_SLICE_DB ?=
+CELLS_ENGINE_DB ?=
+
+.PHONY: check-reset-unknown check-latency check-cells check-own-fails
+
+check-reset-unknown:
+	cd $(CHECKS_ROOT) && scripts/check_reset_unknown.sh
+
+check-latency:
+	cd $(CHECKS_ROOT) && scripts/check_latency.sh
+
+check-cells:
+	cd $(CHECKS_ROOT) && CELLS_SLICE_DB=$(CELLS_SLICE_DB) CELLS_ENGINE_DB=$(CELLS_ENGINE_DB) \
+		$(CHECKS_OPENROAD) scripts/check_cells.tcl
+
+# Run every check on its planted fault
+# A case counts as caught only when the check exits non-zero and prints the failure that the
+# fault should cause, so that a crash or a missing file is not taken for a catch.
+CHECKS_FAULT_SOURCE = $(firstword $(wildcard $(CHECKS_SLICE_RESULTS)/6_final.odb $(CHECKS_SLICE_RESULTS)/5_route.odb \
+	$(CHECKS_SLICE_RESULTS)/4_cts.odb $(CHECKS_SLICE_RESULTS)/3_place.odb))
+
+check-own-fails:
+	@mkdir -p $(CHECKS_WORK)
+	@cd $(CHECKS_ROOT); missed=0; \
+	expect_failure() { \
+		name=$$1; status=$$2; log=$$3; pattern=$$4; \
+		grep -E "^(ERROR|FAIL)" $$log | head -5; \
+		if [ $$status -ne 0 ] && grep -q -E "$$pattern" $$log; then \
+			echo "check-own-fails: $$name failed on its fault, as it must"; \
+		else \
+			echo "check-own-fails: $$name was not caught (exit status $$status, see $$log)"; \
+			missed=$$((missed + 1)); \
+		fi; \
+	}; \
+	echo "check-own-fails: reset check on an APB front end without a PREADY reset"; \
+	scripts/check_reset_unknown.sh tests/cases/reset_unknown_pready.patch > $(CHECKS_WORK)/fault_reset_unknown.log 2>&1; \
+	expect_failure check-reset-unknown $$? $(CHECKS_WORK)/fault_reset_unknown.log "^ERROR apb_pready is x"; \
+	echo "check-own-fails: latency check with three more stages on result bus 5"; \
+	scripts/check_latency.sh tests/cases/latency_result_stages.patch > $(CHECKS_WORK)/fault_latency.log 2>&1; \
+	expect_failure check-latency $$? $(CHECKS_WORK)/fault_latency.log "^ERROR .*pipeline 5 result 9 cycles"; \
+	echo "check-own-fails: cell check on a slice with most cells swapped to SLVT"; \
+	if [ -n "$(CHECKS_FAULT_SOURCE)" ] && FAULT_SOURCE_DB=$(CHECKS_FAULT_SOURCE) FAULT_TARGET_DB=$(CHECKS_WORK)/cells/transit_slice_slvt.odb \
+			$(CHECKS_OPENROAD) tests/cases/cells_slvt_swap.tcl > $(CHECKS_WORK)/fault_cells_build.log 2>&1; then \
+		grep "^swapped" $(CHECKS_WORK)/fault_cells_build.log; \
+		CELLS_SLICE_DB=$(CHECKS_WORK)/cells/transit_slice_slvt.odb $(CHECKS_OPENROAD) scripts/check_cells.tcl \
+			> $(CHECKS_WORK)/fault_cells.log 2>&1; \
+		expect_failure check-cells $$? $(CHECKS_WORK)/fault_cells.log "^FAIL transit_slice SLVT share"; \
+	else \
+		echo "check-own-fails: no slice database to plant the SLVT fault in"; \
+		missed=$$((missed + 1)); \
+	fi; \
+	echo "check-own-fails: cell check with the top's database missing"; \
+	CELLS_ENGINE_DB=$(CHECKS_WORK)/cells/absent.odb $(CHECKS_OPENROAD) scripts/check_cells.tcl \
+		> $(CHECKS_WORK)/fault_cells_missing.log 2>&1; \
+	expect_failure check-cells $$? $(CHECKS_WORK)/fault_cells_missing.log "^FAIL transit_engine database .* does not exist"; \
+	if [ $$missed -ne 0 ]; then echo "check-own-fails: FAIL, $$missed faults not caught"; exit 1; fi; \
+	echo "check-own-fails: PASS, every check failed on its fault"
