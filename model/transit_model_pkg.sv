@@ -8,7 +8,7 @@ package transit_model_pkg;
   localparam int SETS = 128;
   localparam int TRANSIT_WAYS = 4;
   localparam int SPILL_WAYS = 2;
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 32;
   localparam int STAT_COUNT = 12;
   localparam int VERSIONS = 64;
   localparam int unsigned COUNT_MAX = 32'h00FF_FFFF;
@@ -336,13 +336,14 @@ package transit_model_pkg;
       return shadow[index].valid && shadow[index].differs && is_newer(shadow[index].stamp);
     endfunction
 
-    // Version free: 1 free, 0 not free, -1 decided by scrub passes the model cannot see
+    // Version free for the next publish: 1 free, 0 not free, -1 decided by scrub passes the model cannot see
+    // A publish brings V+2 into the newer range as the new V+1, so V+2 is the number tested.
     function int version_free();
       bit [5:0] target;
       int       answer;
-      target = version + 6'd1;
+      target = version + 6'd2;
       if (target == oldest) return 0;
-      if (!wrapped) return 1;
+      if (!wrapped && version != 6'd63) return 1;
       answer = 1;
       foreach (slice[s]) begin
         int covered;
@@ -586,7 +587,12 @@ package transit_model_pkg;
       end
     endfunction
 
+    // The top's walk clears a retired stamp's difference bit within 256 cycles, and a stamp
+    // cannot return to the newer range that soon, so the model clears it at once.
     function void mark_retired();
+      foreach (shadow[b]) begin
+        if (shadow[b].valid && !is_newer(shadow[b].stamp)) shadow[b].differs = 0;
+      end
       foreach (slice[s]) begin
         foreach (slice[s].bucket[b]) begin
           if (slice[s].bucket[b].valid && !is_newer(slice[s].bucket[b].stamp)) slice[s].bucket[b].retired = 1;
@@ -607,8 +613,9 @@ package transit_model_pkg;
       note_pass_state();
     endfunction
 
+    // A remap is refused for a bucket in transition alone, whatever the ring state
     function bit remap_refused(bit [7:0] index);
-      return version_free() != 1 || shadow_transition(index);
+      return shadow_transition(index);
     endfunction
 
     function void remap(bit [7:0] index, bit [11:0] current, bit [11:0] previous);
@@ -656,11 +663,15 @@ package transit_model_pkg;
       bit         placed;
       model = slice[s];
       queued = model.queue.pop_front();
+
+      // Drop a head whose version retired while it waited
+      if (!is_newer(queued.version)) return;
+
       written.tag = queued.tag;
       written.backend = queued.backend;
       written.version = queued.version;
       written.valid = 1;
-      written.retired = !is_newer(queued.version);
+      written.retired = 0;
       placed = 0;
       for (int w = 0; w < TRANSIT_WAYS && !placed; w++) begin
         if (way_free(model.transit[w][queued.transit_set])) begin
@@ -703,6 +714,11 @@ package transit_model_pkg;
             errors[ERROR_PARITY] = 1;
           end
           else if (model.bucket[b].valid && !is_newer(model.bucket[b].stamp)) begin
+            if (model.bucket[b].previous != model.bucket[b].current && injecting(s, MACRO_BUCKET)) begin
+              model.bucket[b].parity_bad = 1;
+              model.parity_unbounded = 1;
+              errors[ERROR_PARITY] = 1;
+            end
             model.bucket[b].previous = model.bucket[b].current;
             model.bucket[b].retired = 0;
           end

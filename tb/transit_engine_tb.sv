@@ -112,7 +112,9 @@ module transit_engine_tb;
     bit        optional;
     bit [15:0] tier_mask;
     bit        log;
+    bit        boundary;
     result_t   result;
+    result_t   later;
   } expect_t;
 
   typedef struct {
@@ -120,6 +122,9 @@ module transit_engine_tb;
     request_t  request;
     bit [15:0] tier_mask;
     bit        log;
+    bit        boundary;
+    result_t   result;
+    result_t   later;
   } item_t;
 
   typedef struct {
@@ -167,6 +172,7 @@ module transit_engine_tb;
   longint       filler_slot_base;
   int           close_lane_count;
   bit           publish_settles;
+  bit           boundary_passed [SLICES];
 
   // Failure reporting
   function automatic void fail(string text);
@@ -287,6 +293,10 @@ module transit_engine_tb;
     bit      good;
     got = word;
     results_checked++;
+    if (slot.boundary) begin
+      check_boundary(s, slot, word);
+      return;
+    end
     if (slot.tier_mask == 0) begin
       good = word === 32'(slot.result);
     end
@@ -296,10 +306,42 @@ module transit_engine_tb;
       same.tier = got.tier;
       good = !$isunknown(word) && word == 32'(same) && slot.tier_mask[got.tier];
     end
+    if (!$isunknown(word) && !transition_agrees(got)) fail($sformatf("slice %0d: result %08h (%s) has a transition bit that its tier rules out", s, word, result_text(got)));
     if (!good) fail($sformatf("slice %0d: result %08h (%s), expected %s%s", s, word, result_text(got),
                               result_text(slot.result), slot.tier_mask != 0 ? $sformatf(" with tier mask %04h", slot.tier_mask) : ""));
     if (good && slot.tier_mask != 0 && got.tier != slot.result.tier) model.retally(s, slot.result.tier, got.tier);
     if (slot.log) result_log[s].push_back('{cycle, got});
+  endfunction
+
+  // Accept either view of O, but never the earlier one after the later
+  function automatic void check_boundary(int s, expect_t slot, logic [31:0] word);
+    result_t got;
+    int      counter;
+    got = word;
+    if (!$isunknown(word) && !transition_agrees(got)) fail($sformatf("slice %0d: result %08h (%s) has a transition bit that its tier rules out", s, word, result_text(got)));
+    if (word === 32'(slot.later)) begin
+      boundary_passed[s] = 1;
+    end
+    else if (word !== 32'(slot.result)) begin
+      fail($sformatf("slice %0d: result %08h (%s), expected %s or %s", s, word, result_text(got), result_text(slot.result), result_text(slot.later)));
+      return;
+    end
+    else if (boundary_passed[s]) begin
+      fail($sformatf("slice %0d: result %08h (%s) sees O from before a later result", s, word, result_text(got)));
+    end
+    model.slice[s].stat[STAT_LOOKUPS]++;
+    counter = model.tier_stat(got.tier);
+    if (counter >= 0) model.slice[s].stat[counter]++;
+  endfunction
+
+  // An entry hit implies a bucket in transition, because an entry stays newer than O only as
+  // long as the stamp of its bucket does, and a bucket in transition cannot be remapped.
+  function automatic bit transition_agrees(result_t got);
+    case (got.tier)
+      TIER_PENDING, TIER_TRANSIT, TIER_SPILL, TIER_TRACKED, TIER_DROPPED, TIER_PREVIOUS: return got.transition;
+      TIER_NEW, TIER_BUCKET: return !got.transition;
+      default: return 1;
+    endcase
   endfunction
 
   // close_ready follows core ready
@@ -334,6 +376,7 @@ module transit_engine_tb;
       item.valid = 0;
       item.tier_mask = 0;
       item.log = 0;
+      item.boundary = 0;
       if (directed[s].size() > 0) item = directed[s].pop_front();
       else background_item(s, item);
       req_valid[s] = item.valid;
@@ -344,7 +387,18 @@ module transit_engine_tb;
         slot.optional = 0;
         slot.tier_mask = item.tier_mask;
         slot.log = item.log;
-        slot.result = model.lookup(s, item.request, 1);
+        slot.boundary = item.boundary;
+        slot.later = item.later;
+        if (item.boundary) begin
+          slot.result = item.result;
+          if (item.result.counted) begin
+            model.slice[s].stat[STAT_NEW]++;
+            model.count_event(item.result.version);
+          end
+        end
+        else begin
+          slot.result = model.lookup(s, item.request, 1);
+        end
         expected[s][(cycle + RESULT_LATENCY) % 16] = slot;
         requests_sent++;
         if (!ready_seen) model.slice[s].lookups_maybe_init++;
@@ -362,6 +416,7 @@ module transit_engine_tb;
     item.valid = 0;
     item.tier_mask = 0;
     item.log = 0;
+    item.boundary = 0;
     if (background[s] == BACKGROUND_FILLER && filler[s].size() > 0) begin
       item.valid = 1;
       if (filler_idle_percent > 0 && $urandom_range(99) < filler_idle_percent) item.valid = 0;
@@ -454,6 +509,7 @@ module transit_engine_tb;
   function automatic void send(int s, request_t request, bit [15:0] tier_mask = 0, bit log = 0);
     item_t item;
     item.valid = 1;
+    item.boundary = 0;
     item.request = request;
     item.tier_mask = tier_mask;
     item.log = log;
@@ -463,9 +519,23 @@ module transit_engine_tb;
   function automatic void gap(int s, int count);
     item_t item;
     item.valid = 0;
+    item.boundary = 0;
     item.tier_mask = 0;
     item.log = 0;
     repeat (count) directed[s].push_back(item);
+  endfunction
+
+  // Lookup that may see O before or after a step, with the result of each view
+  function automatic void send_boundary(int s, request_t request, result_t earlier, result_t later);
+    item_t item;
+    item.valid = 1;
+    item.request = request;
+    item.tier_mask = 0;
+    item.log = 0;
+    item.boundary = 1;
+    item.result = earlier;
+    item.later = later;
+    directed[s].push_back(item);
   endfunction
 
   function automatic void send_filler(int s, int count);
@@ -586,16 +656,12 @@ module transit_engine_tb;
 
   // Remap one bucket, with lookups of that bucket held back until it has reached every slice
   task automatic remap_body(bit [7:0] index, bit [11:0] current, bit [11:0] previous);
-    int        free;
-    bit        refuse;
-    bit        either;
-    bit        slverr;
-    free = model.version_free();
-    refuse = model.shadow_transition(index) || free == 0;
-    either = !refuse && free < 0;
+    bit refuse;
+    bit slverr;
+    refuse = model.remap_refused(index);
     hold_bucket[index] = 1;
     apb_write_body(REG_BUCKET, {index, previous, current}, slverr);
-    if (!either && slverr !== refuse)
+    if (slverr !== refuse)
       fail($sformatf("remap of bucket %0d: PSLVERR %b, expected %b", index, slverr, refuse));
     if (slverr === 1'b0) model.remap(index, current, previous);
     wait_cycles(HOLD_AFTER);
@@ -1366,9 +1432,7 @@ module transit_engine_tb;
     end
     land_inserts();
 
-    // Retire version 0 while one more entry waits in every queue behind busy read ports.
-    // The specification leaves open whether such an entry is written, so only the scrub
-    // free count may differ, and the model accepts both.
+    // Retire version 0 while one more entry waits in every queue behind busy read ports
     $display("tiers: retire and look up again, with an entry still queued");
     make_filler(200, 255);
     for (int s = 0; s < SLICES; s++) send(s, with_flags(find_key(11), FLAGS_SYN));
@@ -1381,7 +1445,76 @@ module transit_engine_tb;
       foreach (set_keys[i]) send(s, set_keys[i]);
     end
     wait_directed();
+    land_under_full_rate();
+    retire_under_pairs();
     compare_state();
+  endtask
+
+  // Give a queued insert one idle read, then send a full queue of tracked connections at full
+  // rate, so the insert must write between lookups of other sets to leave room for the last one
+  task automatic land_under_full_rate();
+    request_t burst [SLICES][$];
+    $display("tiers: an insert lands between full-rate lookups");
+    remap(8'd4, 12'h0E4, 12'h0E3);
+    for (int s = 0; s < SLICES; s++) begin
+      repeat (QUEUE_DEPTH) burst[s].push_back(find_key(4));
+      send(s, with_flags(find_key(4), FLAGS_SYN));
+      send_filler(s, 4);
+      gap(s, 1);
+      foreach (burst[s][i]) send(s, with_flags(burst[s][i], FLAGS_SYN));
+      send_filler(s, 8);
+    end
+    for (int s = 0; s < SLICES; s++) model.slice[s].auto_drain = 1;
+    wait_directed();
+    for (int s = 0; s < SLICES; s++) model.slice[s].auto_drain = 0;
+    land_inserts();
+    for (int s = 0; s < SLICES; s++) foreach (burst[s][i]) send(s, burst[s][i]);
+    wait_directed();
+    close_owed();
+  endtask
+
+  // Let O reach the stamp of a bucket while new flows on it arrive in pairs
+  // Each pair is a SYN and then the same flow's next packet, so one pair per slice straddles the
+  // step of O, where the second lookup must see the bucket stable and must not match the push.
+  task automatic retire_under_pairs();
+    result_t  tracked_result;
+    result_t  pending_result;
+    result_t  new_result;
+    result_t  bucket_result;
+    request_t flow;
+    bit [5:0] stamp;
+    $display("tiers: pairs of lookups on a bucket while O reaches its stamp");
+    set_background(BACKGROUND_IDLE);
+    remap(8'd3, 12'h0D3, 12'h0D2);
+    stamp = model.version + 6'd1;
+    for (int s = 0; s < SLICES; s++) send(s, find_key(10, -1, -1, FLAGS_SYN));
+    wait_directed();
+    publish();
+    if (!model.shadow_transition(8'd3) || model.oldest + 6'd1 != stamp) fail("model: bucket 3 should retire with the next step of O");
+
+    // Predict both views
+    tracked_result = '{counted: 1, transition: 1, bucket: 8'd3, tier: TIER_TRACKED, version: model.version, backend: 12'h0D3};
+    pending_result = '{counted: 0, transition: 1, bucket: 8'd3, tier: TIER_PENDING, version: stamp, backend: 12'h0D3};
+    new_result = '{counted: 1, transition: 0, bucket: 8'd3, tier: TIER_NEW, version: model.version, backend: 12'h0D3};
+    bucket_result = '{counted: 0, transition: 0, bucket: 8'd3, tier: TIER_BUCKET, version: stamp, backend: 12'h0D3};
+    foreach (boundary_passed[s]) boundary_passed[s] = 0;
+
+    // Start the pairs a cycle apart in the two halves, then close the held flows
+    for (int s = 0; s < SLICES; s++) begin
+      if (s >= SLICES / 2) gap(s, 1);
+      repeat (28) begin
+        flow = find_key(3);
+        send_boundary(s, with_flags(flow, FLAGS_SYN), tracked_result, new_result);
+        send_boundary(s, flow, pending_result, bucket_result);
+      end
+    end
+    wait_cycles(16);
+    repeat (SLICES) close_queue.push_back(owed.pop_front());
+    wait_directed();
+    wait_closes();
+    if (model.oldest != stamp) fail("model: O did not reach the stamp of bucket 3");
+    foreach (boundary_passed[s]) if (!boundary_passed[s]) fail($sformatf("slice %0d: no lookup saw O after its step", s));
+    land_inserts();
   endtask
 
   // A lookup never falls back from transit to pending
@@ -1403,6 +1536,21 @@ module transit_engine_tb;
     bit [5:0] versions [$];
     power_on();
     make_filler(200, 255);
+
+    // Sweep the stamp shadow with every bucket
+    // A bucket whose index has an odd number of ones goes into transition and the others stay
+    // unwritten, so two indices that differ in one bit always hold different states. The second
+    // remap is refused for exactly the odd ones and moves the others into transition.
+    $display("connections: remap every bucket twice against the stamp shadow");
+    for (int b = 0; b < BUCKETS; b++) begin
+      if (b == 20 || b == 21 || $countones(b) % 2 == 0) continue;
+      remap(8'(b), {4'h3, 8'(b)}, {4'h2, 8'(b)});
+    end
+    for (int b = 0; b < BUCKETS; b++) begin
+      if (b == 20 || b == 21) continue;
+      if (model.remap_refused(8'(b)) != ($countones(b) % 2 == 1)) fail($sformatf("model: bucket %0d in the wrong state", b));
+      remap(8'(b), {4'h4, 8'(b)}, {4'h3, 8'(b)});
+    end
     remap(8'd20, 12'h0C2, 12'h0C1);
 
     // Open, land and close one flow in every slice
@@ -1464,13 +1612,16 @@ module transit_engine_tb;
     compare_state();
   endtask
 
-  // All 64 versions live, and a remap while the ring is full
+  // Ring filled to 63 live versions, with remaps in that state
   task automatic test_ring();
     request_t held [SLICES];
     request_t entry [SLICES];
+    request_t stable [SLICES];
+    bit [5:0] versions [$];
     power_on();
     remap(8'd30, 12'h0E1, 12'h0E1);
     remap(8'd31, 12'h0F1, 12'h0F1);
+    remap(8'd40, 12'h111, 12'h111);
 
     // Hold a connection on A under version 0, then remap A to B
     $display("ring: connection held on version 0, bucket remapped");
@@ -1487,10 +1638,11 @@ module transit_engine_tb;
     land_inserts();
 
     // Fill the ring
-    $display("ring: publish versions 1 to 63");
-    for (int v = 1; v < VERSIONS; v++) begin
+    $display("ring: publish versions 1 to 62");
+    for (int v = 1; v < VERSIONS - 1; v++) begin
+      if (v == VERSIONS - 2) remap(8'd41, 12'h412, 12'h411);
       publish();
-      if (v % 16 == 0 || v == VERSIONS - 1) begin
+      if (v % 16 == 0 || v == VERSIONS - 2) begin
         for (int s = 0; s < SLICES; s++) begin
           send(s, held[s]);
           send(s, entry[s]);
@@ -1498,36 +1650,90 @@ module transit_engine_tb;
         wait_directed();
       end
     end
-    read_expect(REG_VERSION, model.version_word());
-    check_status();
+    read_expect(REG_VERSION, 32'h0000_003E);
+    read_expect(REG_STATUS, 32'h1);
 
-    // Try a publish and remaps with every version live
-    $display("ring: all 64 versions live");
+    // Refuse the publish that would make V+2 equal O
+    $display("ring: 63 versions live, publish refused");
+    if (model.version_free() != 0) fail("model: V+2 should not be free with 63 versions live");
+    publish();
+    read_expect(REG_VERSION, 32'h0000_003E);
+
+    // Close each of versions 1 to 62 once while its counter is 0
+    $display("ring: one close too many on each of versions 1 to 62");
+    versions.delete();
+    for (int v = 1; v < VERSIONS - 1; v++) versions.push_back(6'(v));
+    close_versions(versions);
+    if (model.errors != 4'b0010) fail("model: the closes should set the underflow error alone");
+    read_expect(REG_ERRORS, 32'h2);
+    clear_errors(4'b0010);
+
+    // Remap a stable bucket in that state and keep its open connections on the old backend
+    $display("ring: remap of a stable bucket with 63 versions live");
     for (int s = 0; s < SLICES; s++) begin
+      stable[s] = find_key(40);
+      send(s, with_flags(stable[s], FLAGS_SYN));
       send(s, held[s]);
-      send(s, entry[s]);
-      send(s, find_key(30, -1, -1, FLAGS_SYN));
       send(s, find_key(31, -1, -1, FLAGS_SYN));
     end
+    wait_directed();
+    if (model.remap_refused(8'd40)) fail("model: a remap of stable bucket 40 should be accepted");
+    remap(8'd40, 12'h112, 12'h111);
+    if (!model.shadow_transition(8'd40) || model.shadow[40].stamp != 6'd63) fail("model: bucket 40 should be in transition with stamp 63");
+    for (int s = 0; s < SLICES; s++) begin
+      send(s, stable[s]);
+      send(s, find_key(40));
+      send(s, held[s]);
+      send(s, entry[s]);
+    end
     land_inserts();
-    publish();
-    remap(8'd40, 12'h111, 12'h110);
+
+    // Fill every queue slot with a stamp 63 entries ahead of O, and look each one up two
+    // cycles after its push and again later
+    $display("ring: a full queue of stamp 63 entries looked up at once");
+    for (int s = 0; s < SLICES; s++) begin
+      tracked[s].delete();
+      repeat (QUEUE_DEPTH) tracked[s].push_back(find_key(40));
+      for (int i = 0; i < QUEUE_DEPTH; i += 2) begin
+        send(s, with_flags(tracked[s][i], FLAGS_SYN));
+        send(s, with_flags(tracked[s][i + 1], FLAGS_SYN));
+        send(s, tracked[s][i]);
+        send(s, tracked[s][i + 1]);
+      end
+      foreach (tracked[s][i]) send(s, tracked[s][i]);
+    end
+    land_inserts();
+
+    // Refuse remaps of buckets in transition
+    $display("ring: remaps of buckets in transition refused");
+    remap(8'd40, 12'h113, 12'h112);
     remap(8'd30, 12'h0E3, 12'h0E2);
-    read_expect(REG_VERSION, model.version_word());
-    for (int s = 0; s < SLICES; s++) send(s, held[s]);
+    read_expect(REG_VERSION, 32'h0000_003E);
+    for (int s = 0; s < SLICES; s++) begin
+      send(s, stable[s]);
+      send(s, held[s]);
+    end
     wait_directed();
 
-    // Drain version 0
+    // Drain version 0, then publish up to the wrap once a scrub pass covers V+2
     $display("ring: version 0 drains");
     close_owed(2 * SLICES);
     read_expect(REG_VERSION, model.version_word());
     for (int s = 0; s < SLICES; s++) begin
       send(s, held[s]);
       send(s, entry[s]);
+      send(s, stable[s]);
+      send(s, find_key(41));
     end
     wait_directed();
+    settle();
+    check_status();
     publish();
     check_status();
+    publish();
+    read_expect(REG_STATUS, 32'h7);
+    for (int s = 0; s < SLICES; s++) send(s, stable[s]);
+    wait_directed();
     compare_state();
   endtask
 
@@ -1565,6 +1771,11 @@ module transit_engine_tb;
     publish_settles = 1;
     read_expect(REG_VERSION, model.version_word());
     read_expect(REG_STATUS, 32'h5, 32'h5);
+
+    // Judge V+2 by passes that started in this state
+    $display("wrap: scrub passes at V 0 after the wrap");
+    settle();
+    check_status();
     $display("wrap: stamp 1 is V+1 again");
     for (int s = 0; s < SLICES; s++) begin
       send(s, old[s]);
@@ -1601,6 +1812,8 @@ module transit_engine_tb;
   task automatic test_scrub_insert();
     request_t first [SETS];
     request_t second [SETS];
+    insert_against_scrub_write();
+    set_background(BACKGROUND_IDLE);
     power_on();
     make_filler(200, 255);
     for (int b = 0; b < 32; b++) remap(8'(b), 12'h400 + 12'(b), 12'h300 + 12'(b));
@@ -1649,6 +1862,59 @@ module transit_engine_tb;
     end
     wait_directed();
     compare_state();
+  endtask
+
+  // Hold the scrubber's write of spill set 0 with lookups while an insert for that spill set
+  // waits, so that the controller must not read the set in the idle cycle that lets the write land
+  task automatic insert_against_scrub_write();
+    request_t fill [$];
+    request_t spilled;
+    request_t flow;
+    request_t blockers [$];
+    make_filler(200, 255);
+    set_background(BACKGROUND_FILLER);
+    power_on();
+    set_control(0);
+    set_background(BACKGROUND_IDLE);
+
+    // Park a retired entry in spill way 0 of set 0 behind a full transit set
+    $display("scrub_insert: a retired entry in spill way 0 of set 0");
+    spilled = key_search::find(-1, -1, 0, FLAGS_ACK, 64, 199);
+    while (fill.size() < TRANSIT_WAYS) fill.push_back(key_search::find(-1, spilled.hash.transit_set, -1, FLAGS_ACK, 64, 199));
+    fill.push_back(spilled);
+    foreach (fill[i]) begin
+      if (!model.shadow[fill[i].hash.bucket].valid) remap(fill[i].hash.bucket, 12'h6A0 + 12'(i), 12'h690 + 12'(i));
+    end
+    for (int s = 0; s < SLICES; s++) foreach (fill[i]) send(s, with_flags(fill[i], FLAGS_SYN));
+    land_inserts();
+    publish();
+    close_owed();
+    if (model.oldest != 1) fail("model: version 0 did not drain");
+
+    // Give the scrubber set 0, then hold its write while the insert waits for an idle read
+    $display("scrub_insert: insert for spill set 0 while the scrub write of set 0 waits");
+    do flow = key_search::find(-1, -1, 0, FLAGS_ACK, 64, 199);
+    while (flow.hash.transit_set == 0 || model.shadow[flow.hash.bucket].valid);
+    remap(flow.hash.bucket, 12'h6B1, 12'h6B0);
+    repeat (16) blockers.push_back(key_search::find(-1, -1, 0, FLAGS_PSH_ACK, 200, 255));
+    set_background(BACKGROUND_FILLER);
+    set_control(1);
+    wait_cycles(20);
+    for (int s = 0; s < SLICES; s++) begin
+      gap(s, 1);
+      send(s, with_flags(flow, FLAGS_SYN));
+      for (int i = 0; i < 7; i++) send(s, blockers[i]);
+      gap(s, 1);
+      for (int i = 7; i < 16; i++) send(s, blockers[i]);
+      send(s, flow);
+    end
+    wait_directed();
+    land_inserts();
+    for (int s = 0; s < SLICES; s++) begin
+      send(s, flow);
+      send(s, spilled);
+    end
+    wait_directed();
   endtask
 
   // Remaps landing while the scrubber ages the same bucket words
@@ -1731,6 +1997,11 @@ module transit_engine_tb;
     set_background(BACKGROUND_FILLER);
     wait_cycles(20);
     remap(8'd90, 12'h912, 12'h911);
+
+    // Remap buckets of other words while the write of bucket 90 still waits
+    $display("bucket_collision: remap buckets 92 and 95 behind the waiting write");
+    remap(8'd92, 12'h933, 12'h929);
+    remap(8'd95, 12'h953, 12'h949);
     for (int s = 0; s < SLICES; s++) filler[s] = low[s];
     wait_cycles(40);
     $display("bucket_collision: remap bucket 91 under lookups of bucket 90");
@@ -1745,6 +2016,8 @@ module transit_engine_tb;
     for (int s = 0; s < SLICES; s++) begin
       foreach (low[s][i]) send(s, low[s][i]);
       foreach (high[s][i]) send(s, high[s][i]);
+      send(s, find_key(92));
+      send(s, find_key(95));
     end
     wait_directed();
 
@@ -1777,26 +2050,32 @@ module transit_engine_tb;
   // Parity errors injected into the bucket table and a transit way
   task automatic test_inject();
     request_t bad [SLICES];
+    request_t odd [SLICES];
+    request_t aged [SLICES];
     request_t neighbour [SLICES];
     request_t set_keys [$];
     int       transit_set;
     int       spill_set;
     power_on();
 
-    // Write bucket 80 with bad parity in slices 0 and 2, next to a bucket that needs ageing
-    $display("inject: bucket 80 written with bad parity in slices 0 and 2");
+    // Write bucket 80 with bad parity next to a bucket that needs ageing, and bucket 83 alone
+    $display("inject: buckets 80 and 83 written with bad parity in some slices");
     remap(8'd81, 12'h8B2, 12'h8B1);
     set_control(0);
-    set_inject(32'h0001_0605);
+    set_inject(32'h0001_0667);
     remap(8'd80, 12'h012, 12'h012);
+    set_inject(32'h0001_069A);
+    remap(8'd83, 12'h034, 12'h034);
     set_inject(0);
     publish();
     if (model.oldest != 1) fail("model: version 0 did not drain");
     set_control(1);
     for (int s = 0; s < SLICES; s++) begin
       bad[s] = find_key(80);
+      odd[s] = find_key(83);
       neighbour[s] = find_key(81);
       send(s, bad[s]);
+      send(s, odd[s]);
       send(s, neighbour[s]);
     end
     wait_directed();
@@ -1808,13 +2087,38 @@ module transit_engine_tb;
     for (int s = 0; s < SLICES; s++) begin
       send(s, bad[s]);
       send(s, with_flags(bad[s], FLAGS_SYN));
+      send(s, odd[s]);
       send(s, neighbour[s]);
     end
     wait_directed();
 
-    // Rewrite the bucket
+    // Rewrite the buckets
     remap(8'd80, 12'h013, 12'h013);
-    for (int s = 0; s < SLICES; s++) send(s, bad[s]);
+    remap(8'd83, 12'h035, 12'h035);
+    for (int s = 0; s < SLICES; s++) begin
+      send(s, bad[s]);
+      send(s, odd[s]);
+    end
+    wait_directed();
+
+    // Age bucket 86 while injection targets the bucket macro of some slices
+    $display("inject: bucket 86 aged with injection on");
+    remap(8'd86, 12'h862, 12'h861);
+    close_owed();
+    set_control(0);
+    publish();
+    if (model.oldest != 2) fail("model: version 1 did not drain");
+    set_inject(32'h0001_06C3);
+    set_control(1);
+    settle();
+    set_inject(0);
+    for (int s = 0; s < SLICES; s++) begin
+      aged[s] = find_key(86);
+      send(s, aged[s]);
+    end
+    wait_directed();
+    remap(8'd86, 12'h863, 12'h863);
+    for (int s = 0; s < SLICES; s++) send(s, aged[s]);
     wait_directed();
 
     // Write the entry that lands in macro t of slice t with bad parity, for every tier macro
@@ -1901,7 +2205,7 @@ module transit_engine_tb;
     scan_in = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case (test_name)
-      "reset_apb", "tiers", "connections": cycle_limit = 40000;
+      "reset_apb", "tiers": cycle_limit = 40000;
       "ring", "bucket_collision", "inject", "scrub_remap", "scrub_insert": cycle_limit = 60000;
       default: cycle_limit = 90000;
     endcase

@@ -223,8 +223,15 @@ module register_file
   assign bucket_index = access_data[31:24];
   assign bucket_current = access_data[11:0];
   assign bucket_previous = access_data[23:12];
-  assign bucket_stamp = version + 6'd1;
-  assign bucket_differs = (access_data[11:0] != access_data[23:12]);
+
+  // Register the stamp and the differs flag with the write strobe
+  // They fan out to all 256 shadow rows, so they start from flops rather than from V's adder.
+  always_ff @(posedge clk) begin
+    if ((state == EXECUTE) & access_write) begin
+      bucket_stamp <= version + 6'd1;
+      bucket_differs <= (access_data[11:0] != access_data[23:12]);
+    end
+  end
 
   // Write the control registers
   always_ff @(posedge clk) begin
