@@ -5,6 +5,11 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
+# Scan enable
+# Held low in the functional mode, so that scan inputs and clock-gate test enables carry no
+# functional path. The shift mode holds it high.
+set_case_analysis 0 [get_ports scan_en]
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -25,7 +25,7 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/transit_slice.sdc
-export SLICE_SDC_FILE = $(SDC_FILE)
+export SLICE_SDC_FILE = $(PROJECT_ROOT)/constraints/transit_slice_flow.sdc
 
 # Adders are left to ABC rather than to the platform's FAx1 and HAxp5 map, which is slow on
 # this kit, and Yosys skips its generic ABC pass so that logic is mapped once, to Liberty.
@@ -50,9 +50,15 @@ export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_place.tcl
+# Extraction put the scan enable tree 5% over the 320 ps slew limit, so every repair_design
+# leaves 15% spare.
+export SLEW_MARGIN = 15
 
 # Clock tree
 # Repair after the tree runs in post_cts.tcl, once the port budgets count from the built tree.
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
 # Hold is repaired 15 ps past zero, to leave room for extraction and for flat timing at the top.
@@ -61,3 +67,4 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/pre_global_route.tcl

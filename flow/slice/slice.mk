@@ -16,7 +16,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefi
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish
 .PHONY: slice-check-floorplan slice-check-floorplan-fault slice-check-supply-fault
-.PHONY: slice-early slice-ci slice-clean
+.PHONY: slice-early slice-ci slice-clean slice-views
 
 slice-synth:
 	$(SLICE_ORFS) synth
@@ -35,6 +35,24 @@ slice-route:
 
 slice-finish:
 	$(SLICE_ORFS) finish
+
+# Hand-off views of the routed slice for the top, each corner in an openroad session of its own
+SLICE_VIEWS := $(SLICE_ROOT)/build/views
+SLICE_VIEWS_DEPS ?= slice-finish
+
+slice-views: $(SLICE_VIEWS_DEPS)
+	@test -f $(SLICE_RESULTS)/6_final.odb -a -f $(SLICE_RESULTS)/6_final.spef || \
+		{ echo "slice-views: no routed slice with parasitics under $(SLICE_RESULTS)"; exit 1; }
+	mkdir -p $(SLICE_VIEWS)
+	grep -v '^ *set_driving_cell' $(SLICE_ROOT)/constraints/transit_slice.sdc > $(SLICE_VIEWS)/transit_slice_views.sdc
+	for corner in SS TT FF; do \
+		cd $(SLICE_ROOT) && VIEW_CORNER=$$corner VIEW_DB=$(SLICE_RESULTS)/6_final.odb \
+			VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_SDC=$(SLICE_VIEWS)/transit_slice_views.sdc \
+			VIEW_DIR=$(SLICE_VIEWS) openroad -exit -no_splash -threads 4 flow/slice/views.tcl \
+			> $(SLICE_VIEWS)/transit_slice_$$corner.log 2>&1 || { tail -20 $(SLICE_VIEWS)/transit_slice_$$corner.log; exit 1; }; \
+		grep -q "^Slice views: wrote .*_$$corner.lib" $(SLICE_VIEWS)/transit_slice_$$corner.log || exit 1; \
+		echo "slice-views: wrote the $$corner view"; \
+	done
 
 SLICE_CHECK_ENV = SLICE_RESULTS=$(SLICE_RESULTS) SLICE_CONFIG=flow/slice/config.mk
 SLICE_CHECK = openroad -exit -no_splash -threads 4 scripts/check_slice_floorplan.tcl
