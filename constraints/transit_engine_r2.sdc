@@ -1,0 +1,89 @@
+# Transit engine revision 2 functional constraints
+
+set_units -time ps -capacitance fF
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# APB clock
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 300 [get_clocks pclk]
+
+# Hold scan off
+# Scan shift is timed in its own mode, so the functional mode keeps the scan muxes on their data inputs.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 5 [all_inputs]
+
+# On-chip variation
+# The slices' timing views are written for each corner, so no cell here has a typical view only.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk]
+set apb_reference [at_mean_arrival pclk]
+
+# Request buses
+set request_ports [get_ports {req*_valid req*_data[*]}]
+set_input_delay {*}$core_reference -max 500 $request_ports
+set_input_delay {*}$core_reference -min 0 $request_ports
+
+# Result buses
+set result_ports [get_ports {res*_valid res*_data[*]}]
+set_output_delay {*}$core_reference -max 550 $result_ports
+set_output_delay {*}$core_reference -min 0 $result_ports
+
+# Close-event port
+set close_inputs [get_ports {close_valid close_data[*]}]
+set_input_delay {*}$core_reference -max 450 $close_inputs
+set_input_delay {*}$core_reference -min 0 $close_inputs
+set_output_delay {*}$core_reference -max 450 [get_ports close_ready]
+set_output_delay {*}$core_reference -min 0 [get_ports close_ready]
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_reference -max 4000 $apb_inputs
+set_input_delay {*}$apb_reference -min 0 $apb_inputs
+set_output_delay {*}$apb_reference -max 4000 $apb_outputs
+set_output_delay {*}$apb_reference -min 0 $apb_outputs
+
+# Scan chains
+# Chain 10 is the APB domain's own chain, chains 0 to 9 run on the core clock.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_input_delay {*}$core_reference -max 500 $core_scan_inputs
+set_input_delay {*}$core_reference -min 0 $core_scan_inputs
+set_output_delay {*}$core_reference -max 500 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
+set_input_delay {*}$apb_reference -max 4000 [get_ports {scan_in[10]}]
+set_input_delay {*}$apb_reference -min 0 [get_ports {scan_in[10]}]
+set_output_delay {*}$apb_reference -max 4000 [get_ports {scan_out[10]}]
+set_output_delay {*}$apb_reference -min 0 [get_ports {scan_out[10]}]
+
+# Asynchronous resets
+# Both resets are asserted and released without regard to either clock and enter two-flop synchronizers,
+# so only the wire to the first stage is bounded and the first stage has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# Core and APB crossings
+# The APB handshake passes its request and acknowledge through two-flop synchronizers, and the address,
+# write data and read data are held until the synchronized strobe is seen. One core period bounds every
+# crossing wire so that held data settles before the strobe that qualifies it, and hold is not checked
+# because the two clocks have no phase relation.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

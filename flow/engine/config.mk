@@ -1,0 +1,74 @@
+# Transit engine top settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ENGINE_FLOW := $(PROJECT_ROOT)/flow/engine
+
+export DESIGN_NAME = transit_engine
+export PLATFORM = asap7
+export WORK_HOME ?= $(PROJECT_ROOT)/build/transit_engine
+
+# Slice abstract
+export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/views
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/transit_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/transit_slice_SS.lib
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/transit_engine.sdc
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The stock adder map (FAx1, HAxp5) gives slow carry chains on ASAP7, so the counters' adders are
+# left to ABC and its speed script runs once.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/transit_slice_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/transit_slice_FF.lib
+export LAYER_PARASITICS_FILE = $(ENGINE_FLOW)/layer_rc.tcl
+
+# Floorplan
+# The die follows the slice outline: four columns and two rows with 12 um channels, a 24 um strip along
+# the south edge for the top's own logic, 6 um at the west and east edges and 8 um at the north edge.
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ADDITIONAL_LEFS) 2>/dev/null)
+export DIE_AREA = $(shell echo $(SLICE_SIZE) | awk '{ printf "0 0 %.3f %.3f", int((4 * $$1 + 3 * 12 + 12) / 0.054) * 0.054, int((2 * $$2 + 24 + 12 + 8) / 0.27) * 0.27 }')
+# The rows start one row above the south edge, because pdngen drops the vias of a rail that lies on the
+# die edge and leaves the first row's ground unconnected.
+export CORE_AREA = $(shell echo $(DIE_AREA) | awk '{ printf "0 0.27 %s %.3f", $$3, $$4 - 0.27 }')
+export FOOTPRINT_TCL = $(ENGINE_FLOW)/floorplan.tcl
+export TAPCELL_TCL = $(ENGINE_FLOW)/tapcell.tcl
+export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/slice/scan_replace.tcl
+export ENGINE_STRIP_HEIGHT = 24
+export ENGINE_CHANNEL = 12
+
+# Own-logic band
+# Placement repair adds about a tenth to the band's cells, so the band is sized for the grown area.
+export ENGINE_BAND_UTILIZATION = 0.56
+export ENGINE_BAND_GROWTH = 1.10
+# The register file sits in the core group, not beside the APB front end, because its bucket write and
+# counter read paths run between the version control, the shadow and the counters within one cycle.
+export ENGINE_CENTRE_INSTANCES = u_version_counters/* u_bucket_shadow/*
+export ENGINE_CORE_INSTANCES = u_result_registers/* u_version_control/* u_close_port/* u_core_reset/* \
+  u_broadcast_registers/* u_register_file/*
+export ENGINE_WEST_INSTANCES = u_apb_frontend/*
+
+# Placement
+# Ports are buffered by the global placement hook instead, so that their buffers can join the band.
+export PLACE_DENSITY = 0.62
+export DONT_BUFFER_PORTS = 1
+export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/band_release.tcl
+# The reset and broadcast buffer trees start in the narrow core band and can fill it, so the legalizer
+# may search four times its usual width for a free site.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 100}
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

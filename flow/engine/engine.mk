@@ -1,0 +1,93 @@
+# Transit engine build targets
+
+ENGINE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ENGINE_WORK := $(ENGINE_ROOT)/build/transit_engine
+ENGINE_RESULTS := $(ENGINE_WORK)/results/asap7/transit_engine/base
+ENGINE_VIEWS := $(ENGINE_ROOT)/build/views
+ENGINE_SLICE_RESULTS := $(ENGINE_ROOT)/build/transit_slice/results/asap7/transit_slice/base
+
+# The latest slice database gives the abstract: routed once it exists, placed before that.
+ENGINE_SLICE_DB ?= $(firstword $(wildcard $(ENGINE_SLICE_RESULTS)/6_final.odb $(ENGINE_SLICE_RESULTS)/5_route.odb \
+	$(ENGINE_SLICE_RESULTS)/4_cts.odb $(ENGINE_SLICE_RESULTS)/3_place.odb))
+
+# DFFHQx4 has no scan twin, and the platform's own list would replace one set in config.mk.
+ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ENGINE_ROOT)/flow/engine/config.mk \
+	WORK_HOME=$(ENGINE_WORK) \
+	NUM_CORES=4 \
+	DONT_USE_CELLS='$(ENGINE_DONT_USE)'
+
+.PHONY: engine-views engine-synth engine-floorplan engine-place engine-place-repair engine-report
+.PHONY: engine-check-floorplan engine-check-floorplan-fails engine-early engine-r2-trial engine-clean
+
+engine-views:
+	@test -n "$(ENGINE_SLICE_DB)" || { echo "engine-views: no slice database under $(ENGINE_SLICE_RESULTS)"; exit 1; }
+	mkdir -p $(ENGINE_VIEWS)
+	grep -v '^ *set_driving_cell' $(ENGINE_ROOT)/constraints/transit_slice.sdc > $(ENGINE_VIEWS)/transit_slice_views.sdc
+	for corner in SS TT FF; do \
+		cd $(ENGINE_ROOT) && VIEW_CORNER=$$corner VIEW_DB=$(ENGINE_SLICE_DB) VIEW_DIR=$(ENGINE_VIEWS) \
+			openroad -exit -no_splash -threads 4 flow/engine/slice_views.tcl \
+			> $(ENGINE_VIEWS)/transit_slice_$$corner.log 2>&1 || { tail -20 $(ENGINE_VIEWS)/transit_slice_$$corner.log; exit 1; }; \
+		echo "engine-views: wrote the $$corner view from $(ENGINE_SLICE_DB)"; \
+	done
+
+engine-synth:
+	$(ENGINE_ORFS) synth
+
+engine-floorplan:
+	$(ENGINE_ORFS) floorplan
+
+engine-place:
+	$(ENGINE_ORFS) place
+
+# Setup repair at placement, ahead of the clock tree, to see what the placed top can reach
+engine-place-repair: engine-place
+	$(ENGINE_ORFS) place_repair_timing
+
+# ENGINE_STAGE=3_6_place_repair_timing reports the repaired placement
+ENGINE_STAGE ?= 3_place
+
+engine-report: engine-place
+	cd $(ENGINE_ROOT) && ENGINE_RESULTS=$(ENGINE_RESULTS) ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_STAGE=$(ENGINE_STAGE) \
+		openroad -exit -no_splash -threads 4 flow/engine/report_place.tcl > $(ENGINE_WORK)/$(ENGINE_STAGE)_report.log 2>&1 \
+		|| { tail -20 $(ENGINE_WORK)/$(ENGINE_STAGE)_report.log; exit 1; }
+	grep -E "^(Placement report|worst slack|tns)" $(ENGINE_WORK)/$(ENGINE_STAGE)_report.log
+	cd $(ENGINE_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_DB=$(ENGINE_RESULTS)/$(ENGINE_STAGE).odb \
+		IMAGE_PNG=$(ENGINE_WORK)/$(ENGINE_STAGE).png openroad -exit -no_splash flow/engine/layout_image.tcl
+
+engine-check-floorplan: engine-place
+	cd $(ENGINE_ROOT) && CHECK_DB=$(ENGINE_RESULTS)/3_place.odb \
+		openroad -exit -no_splash -threads 4 scripts/check_engine_floorplan.tcl
+
+# The check must fail on the faults the case plants, each by its own item
+engine-check-floorplan-fails: engine-place
+	cd $(ENGINE_ROOT) && CHECK_DB=$(ENGINE_RESULTS)/3_place.odb CHECK_EDIT=tests/cases/engine_floorplan_faults.tcl \
+		openroad -exit -no_splash -threads 4 scripts/check_engine_floorplan.tcl > $(ENGINE_WORK)/check_faults.log 2>&1; \
+		status=$$?; cat $(ENGINE_WORK)/check_faults.log | grep -E "^(FAIL|Floorplan check)"; \
+		test $$status -ne 0 || { echo "engine-check-floorplan-fails: the check passed"; exit 1; }; \
+		for item in orientation/u_slice5 channel/column1_rows order/2 edge/apb_; do \
+			grep -q "^FAIL $$item" $(ENGINE_WORK)/check_faults.log || { echo "engine-check-floorplan-fails: $$item passed"; exit 1; }; \
+		done; \
+		echo "engine-check-floorplan-fails: the check failed on every planted fault"
+
+engine-early: engine-place
+	cd $(ENGINE_ROOT) && signoff run signoff/transit_engine.toml --early $(ENGINE_RESULTS)/3_place.odb
+
+# Revision 2 trial: the first plan's pins and delays as the reference, then the east-end result pins
+ENGINE_R2_ORDER ?= 6 7 4 5 2 3 0 1
+ENGINE_TRIAL_DIR ?= $(ENGINE_WORK)/r2_trial
+
+engine-r2-trial: engine-place
+	mkdir -p $(ENGINE_TRIAL_DIR)
+	for revision in r1 r2; do \
+		cd $(ENGINE_ROOT) && ENGINE_RESULTS=$(ENGINE_RESULTS) ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_REVISION=$$revision \
+			ENGINE_R2_ORDER='$(ENGINE_R2_ORDER)' ENGINE_TRIAL_DIR=$(ENGINE_TRIAL_DIR) \
+			openroad -exit -no_splash -threads 4 flow/engine/r2_trial.tcl > $(ENGINE_TRIAL_DIR)/$$revision.log 2>&1 \
+			|| { tail -20 $(ENGINE_TRIAL_DIR)/$$revision.log; exit 1; }; \
+		grep -E "trial:|overflow|Total" $(ENGINE_TRIAL_DIR)/$$revision.log; \
+	done
+
+engine-clean:
+	rm -rf $(ENGINE_WORK)/logs $(ENGINE_WORK)/objects $(ENGINE_WORK)/reports $(ENGINE_WORK)/results
