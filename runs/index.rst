@@ -1,0 +1,14 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is in ps at the slow
+corner (setup) and the fast corner (hold), overflow is the global router's total, DRC counts
+the router's markers after detailed routing, and area is the placed cell area without macros.
+
+===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
+Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
+===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
+slice_place_1         slice    01af199        placement   +75.5    0         -1.5      0 (trial)  --     3,302
+slice_route_1         slice    05d6f71        GDS         -0.79    -0.89     +4.9      0          0      3,719
+engine_place_1        top      c37e3d8        placement   -93.8    -970      +0.4      147,907    --     5,305
+===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
