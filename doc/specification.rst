@@ -443,9 +443,11 @@ face south, with 12 um channels between columns and between rows. Column c holds
 the south row and pipeline 2c + 1 in the north row. A 24 um strip along the south edge holds
 the top's own logic in bands placed at 56%. The counters, the bucket shadow, the broadcast
 registers, the capture registers for the slices' outputs and the 264 result registers form one
-group at the centre beside the clock root. The APB front end and the register file sit at the
-west end. The rest of the strip is kept for pin escapes and for the second revision's result
-bundle.
+group at the centre beside the clock root. The register file joins that group, because its
+bucket writes and counter reads reach the shadow, the version control and the counters in one
+cycle. The APB front end sits at the west end beside its pins, so the handshake's held words
+cross about 290 um to the register file. The rest of the strip is kept for pin escapes and for
+the second revision's result bundle.
 
 From west to east the south edge carries pipelines 0 to 3, then ``clk``, ``rst_n`` and the close
 port, then pipelines 4 to 7. Each pipeline's pins are ``reqN_valid``, ``reqN_data``,
@@ -615,13 +617,21 @@ slice and 5,950 of the estimated 17,000 in the top's own logic.
 Size
 ====
 
-The figures below are filled in from the synthesis runs.
+The counts come from the flow's synthesis (Yosys without its generic ABC pass, then the flow's
+ABC speed script) and from placement, with taps, fill and macros left out. The slice
+figures come from the run recorded as slice placement 1 and the top's from top placement 1.
 
-============================= ======================== =================
-Item                          Plan                     Synthesis
-============================= ======================== =================
-``QUEUE_DEPTH``               16 (8 to 32 accepted)    16
-cells per ``transit_slice``   24,000                   to be measured
-cells of ``transit_engine``   17,000                   to be measured
-cells of the whole engine     209,000                  to be measured
-============================= ======================== =================
+============================= ======================== ========================= =============
+Item                          Plan                     Synthesis                 Placement
+============================= ======================== ========================= =============
+``QUEUE_DEPTH``               16 (8 to 32 accepted)    32                        32
+cells per ``transit_slice``   24,000                   20,270 (7 macros aside)   20,665
+cells of ``transit_engine``   17,000                   34,404                    37,233
+cells of the whole engine     209,000                  196,564                   202,553
+============================= ======================== ========================= =============
+
+At the first synthesis of the slice a quick mapping gave 10,050 cells at a depth of 8, 12,689 at
+16, 15,130 at 24 and 17,527 at 32, so the largest accepted depth is the one nearest 24,000 cells
+and was chosen. Nothing was added to reach the estimate. The top's own logic is twice its
+estimate. Its 64 saturating counters, each able to take up to twelve updates a cycle, account
+for 24,031 of its cells, and the 256-entry stamp shadow for 5,966.
