@@ -21,10 +21,11 @@ column names the testbench run (by its plusargs) or the layout run that covers t
        accepted and stamped 10, which equals O. The bucket reads as stable at once and every
        open connection on it moves to the new backend.
      - high
-     - A remap is refused whenever a publish would be, and one ring rule decides whether a
-       stamp is newer than O. The publish test also keeps the ring at 63 live versions or
-       fewer.
-     - ``+test=versions``
+     - One ring rule decides whether a stamp is newer than O. A publish is refused unless V + 2
+       is free and differs from O, so V + 1 never equals O and at most 63 versions are live. A
+       remap is then always stamped with a number newer than O, and is refused only for a
+       bucket in transition.
+     - ``+test=ring``
    * - DR-2
      - Bucket 17 is stamped 10 and never touched again. A lap later 10 is V + 1 once more, the
        bucket is back in transition, and its established connections get a backend from a lap
@@ -33,28 +34,29 @@ column names the testbench run (by its plusargs) or the layout run that covers t
      - The scrubber ages every bucket whose stamp has retired by copying current to previous.
        A version number comes back only after every slice has finished a scrub pass that began
        after it retired.
-     - ``+test=versions``, ``+test=scrub``
+     - ``+test=wrap``
    * - DR-3
      - In two idle cycles the controller reads set 9 and picks retired way 1, then the scrubber
        reads set 9, still sees way 1 retired and writes it invalid after the insert. The flow
        misses and gets the previous backend.
      - high
      - Only one read-then-write is open on a set at a time, between controller and scrubber.
-     - ``+test=scrub``, with an assertion on overlapping set access
+     - ``+test=scrub_insert``, and an assertion in the slice that the controller and the
+       scrubber never hold one set
    * - DR-4
      - A lookup that reads set 9 in the cycle of the insert's write gets the old word, while the
        entry has already left the queue, so neither matches.
      - medium
      - A queue entry stays until every lookup that read in or before its write cycle has passed
        the decision stage.
-     - ``+test=queue``
+     - ``+test=tiers``
    * - DR-5
      - Results were held invalid for about 130 cycles after a core reset. The request port has
        no ready, so those lookups were lost.
      - medium
      - Lookups during the initialization pass return tier none within six cycles, and only
        ``close_ready`` waits.
-     - ``+test=core_reset``
+     - ``+test=reset_core``
    * - DR-6
      - A remap read the bucket to copy current to previous and check the stamp. At one lookup
        per cycle there is no idle read, so the remap waits forever with PREADY low, and slices
@@ -71,7 +73,7 @@ column names the testbench run (by its plusargs) or the layout run that covers t
      - medium
      - The ingress pipelines are reset with ``rst_n``. A close that would go below 0 leaves the
        counter at 0 and sets a sticky error.
-     - ``+test=core_reset``, ``+test=close``
+     - ``+test=reset_core``, ``+test=connections``
    * - DR-8
      - A 1 ns acknowledge pulse cut by a core reset can complete an OKAY read of zero, and an
        access during the reset waits with PREADY low.
@@ -79,7 +81,7 @@ column names the testbench run (by its plusargs) or the layout run that covers t
      - A core-ready level is synchronized into the ``pclk`` domain, the front end ends accesses
        with PSLVERR while it is low, and the register file resets its response to the error
        state.
-     - ``+test=core_reset``
+     - ``+test=reset_core``, ``+test=reset_apb``
    * - DR-9
      - A result register under column 0 is 440 to 500 um from its revision 2 pin, about 385 ps
        on M6 and 480 ps on M4 against 420 ps. The ECO cannot move the register, because the
@@ -101,8 +103,9 @@ column names the testbench run (by its plusargs) or the layout run that covers t
        then makes the loss permanent.
      - high
      - The upper limit is ((V - O) mod 64) + 1, computed in 7 bits. The publish test on V + 2
-       now also stops the ring at 63 live versions.
-     - ``+test=versions``
+       now also stops the ring at 63 live versions, so the state with all 64 live cannot be
+       reached.
+     - ``+test=ring``
    * - R2-2
      - The scrubber of one slice reads bucket word 3, a remap then writes bucket 6 in all slices,
        and the scrubber writes back its aged copy. That slice has lost the remap, and the shadow
@@ -110,7 +113,7 @@ column names the testbench run (by its plusargs) or the layout run that covers t
      - high
      - A remap has first priority on the write port. It cancels a scrubber write to a word read
        before it, and the scrubber repeats the set before it reports the pass.
-     - ``+test=scrub``
+     - ``+test=scrub_remap``
    * - R2-3
      - A lookup reads a bucket word in the cycle in which the scrubber's ageing or a remap
        writes it. The read data are undefined, so an open connection gets a wrong backend or
@@ -118,7 +121,7 @@ column names the testbench run (by its plusargs) or the layout run that covers t
      - high
      - A write waits while the read port reads its word. A waiting bucket write overrides the
        read data of lookups of that word. The SRAM model returns X on a collision.
-     - ``+test=scrub``, ``+test=versions``
+     - ``+test=bucket_collision``
    * - R2-4
      - Flow F opens on a remapped bucket, gets a transit entry and closes. The client reuses the
        ports, and the new SYN matches the entry, so no count event is raised and no close is
@@ -127,7 +130,7 @@ column names the testbench run (by its plusargs) or the layout run that covers t
      - high
      - A new connection that matches an entry returns the entry's backend with version V, is
        counted and raises a count event for V.
-     - ``+test=reopen``
+     - ``+test=connections``, ``+test=tiers``
    * - R2-5
      - Eight slices add up to eight connections a cycle and the close port removes at most
        four, so a SYN flood passes 2^24 in about 4.2 ms. The wrapped counter reaches 0 early,
@@ -136,7 +139,7 @@ column names the testbench run (by its plusargs) or the layout run that covers t
      - A counter at full scale stays there, sets a sticky error and ignores closes until the
        core reset, and its version cannot retire early. Widening the counters to 32 bits was not
        needed for that.
-     - ``+test=close``
+     - ``+test=connections`` at small counts; full scale (2^24 - 1) is out of the bench's reach
    * - R2-6
      - A bit flips in a stable bucket's current backend and lookups return tier error. The
        scrubber then ages the bucket, copies the bad value to previous and writes new parity, so
@@ -144,4 +147,4 @@ column names the testbench run (by its plusargs) or the layout run that covers t
      - medium
      - The scrubber leaves a bucket with bad parity unwritten, so it keeps returning tier error
        until it is rewritten through BUCKET.
-     - ``+test=parity``, a lookup after a full scrub pass that follows the injection
+     - ``+test=inject``, a lookup after a full scrub pass that follows the injection

@@ -538,4 +538,11 @@ module transit_slice
     .stat_data   (stat_data)
   );
 
+  // Check that the controller and the scrubber never hold one set
+  always @(posedge clk) begin
+    if (!reset && controller_open && scrub_open) begin
+      assert ((scrub_set != head_transit_set) && (scrub_set != head_spill_set));
+    end
+  end
+
 endmodule
