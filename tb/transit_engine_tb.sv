@@ -173,6 +173,7 @@ module transit_engine_tb;
   int           close_lane_count;
   bit           publish_settles;
   bit           boundary_passed [SLICES];
+  bit           boundary_straddled [SLICES];
 
   // Failure reporting
   function automatic void fail(string text);
@@ -320,6 +321,7 @@ module transit_engine_tb;
     got = word;
     if (!$isunknown(word) && !transition_agrees(got)) fail($sformatf("slice %0d: result %08h (%s) has a transition bit that its tier rules out", s, word, result_text(got)));
     if (word === 32'(slot.later)) begin
+      if (!boundary_passed[s] && got.tier == TIER_BUCKET) boundary_straddled[s] = 1;
       boundary_passed[s] = 1;
     end
     else if (word !== 32'(slot.result)) begin
@@ -1451,70 +1453,98 @@ module transit_engine_tb;
   endtask
 
   // Give a queued insert one idle read, then send a full queue of tracked connections at full
-  // rate, so the insert must write between lookups of other sets to leave room for the last one
+  // rate, so the insert must write between lookups of other sets to leave room for the last one.
+  // The inserts share one transit set and one spill set, so round j writes way j.
   task automatic land_under_full_rate();
-    request_t burst [SLICES][$];
-    $display("tiers: an insert lands between full-rate lookups");
+    request_t burst [$];
+    request_t head;
+    request_t flow;
+    int       transit_set;
+    int       spill_set;
+    $display("tiers: inserts land between full-rate lookups, one round for each way");
     remap(8'd4, 12'h0E4, 12'h0E3);
-    for (int s = 0; s < SLICES; s++) begin
-      repeat (QUEUE_DEPTH) burst[s].push_back(find_key(4));
-      send(s, with_flags(find_key(4), FLAGS_SYN));
-      send_filler(s, 4);
-      gap(s, 1);
-      foreach (burst[s][i]) send(s, with_flags(burst[s][i], FLAGS_SYN));
-      send_filler(s, 8);
+    transit_set = $urandom_range(SETS - 1);
+    spill_set = $urandom_range(SETS - 1);
+    for (int round = 0; round < TRANSIT_WAYS + SPILL_WAYS; round++) begin
+      burst.delete();
+      while (burst.size() < QUEUE_DEPTH) begin
+        flow = find_key(4);
+        if (flow.hash.transit_set != transit_set && flow.hash.spill_set != spill_set) burst.push_back(flow);
+      end
+      head = key_search::find(-1, transit_set, spill_set, FLAGS_ACK, 100, 199);
+      if (!model.shadow_transition(head.hash.bucket)) remap(head.hash.bucket, 12'h7C0 + 12'(round), 12'h7B0 + 12'(round));
+      for (int s = 0; s < SLICES; s++) begin
+        send(s, with_flags(head, FLAGS_SYN));
+        send_filler(s, 4);
+        gap(s, 1);
+        foreach (burst[i]) send(s, with_flags(burst[i], FLAGS_SYN));
+        send_filler(s, 8);
+      end
+      for (int s = 0; s < SLICES; s++) model.slice[s].auto_drain = 1;
+      wait_directed();
+      for (int s = 0; s < SLICES; s++) model.slice[s].auto_drain = 0;
+      land_inserts();
+      for (int s = 0; s < SLICES; s++) send(s, head);
+      wait_directed();
     end
-    for (int s = 0; s < SLICES; s++) model.slice[s].auto_drain = 1;
-    wait_directed();
-    for (int s = 0; s < SLICES; s++) model.slice[s].auto_drain = 0;
-    land_inserts();
-    for (int s = 0; s < SLICES; s++) foreach (burst[s][i]) send(s, burst[s][i]);
-    wait_directed();
     close_owed();
   endtask
 
   // Let O reach the stamp of a bucket while new flows on it arrive in pairs
-  // Each pair is a SYN and then the same flow's next packet, so one pair per slice straddles the
-  // step of O, where the second lookup must see the bucket stable and must not match the push.
+  // Each pair is a SYN and then the same flow's next packet. A pair that straddles the step of O
+  // must see the bucket stable on its second lookup and must not match the push. The halves of
+  // the slices start a cycle apart and swap in the second round, so every slice gets both phases.
   task automatic retire_under_pairs();
+    request_t flow;
+    bit [5:0] stamp;
+    bit [7:0] index;
     result_t  tracked_result;
     result_t  pending_result;
     result_t  new_result;
     result_t  bucket_result;
-    request_t flow;
-    bit [5:0] stamp;
-    $display("tiers: pairs of lookups on a bucket while O reaches its stamp");
-    set_background(BACKGROUND_IDLE);
-    remap(8'd3, 12'h0D3, 12'h0D2);
-    stamp = model.version + 6'd1;
-    for (int s = 0; s < SLICES; s++) send(s, find_key(10, -1, -1, FLAGS_SYN));
-    wait_directed();
-    publish();
-    if (!model.shadow_transition(8'd3) || model.oldest + 6'd1 != stamp) fail("model: bucket 3 should retire with the next step of O");
+    string    straddled;
+    close_lane_count = 4;
+    for (int round = 0; round < 2; round++) begin
+      index = 8'(3 - round);
+      $display("tiers: pairs of lookups on bucket %0d while O reaches its stamp", index);
+      set_background(BACKGROUND_IDLE);
+      remap(index, 12'h0D3, 12'h0D2);
+      stamp = model.version + 6'd1;
+      for (int s = 0; s < SLICES; s++) send(s, find_key(10, -1, -1, FLAGS_SYN));
+      wait_directed();
+      publish();
+      if (!model.shadow_transition(index) || model.oldest + 6'd1 != stamp) fail($sformatf("model: bucket %0d should retire with the next step of O", index));
 
-    // Predict both views
-    tracked_result = '{counted: 1, transition: 1, bucket: 8'd3, tier: TIER_TRACKED, version: model.version, backend: 12'h0D3};
-    pending_result = '{counted: 0, transition: 1, bucket: 8'd3, tier: TIER_PENDING, version: stamp, backend: 12'h0D3};
-    new_result = '{counted: 1, transition: 0, bucket: 8'd3, tier: TIER_NEW, version: model.version, backend: 12'h0D3};
-    bucket_result = '{counted: 0, transition: 0, bucket: 8'd3, tier: TIER_BUCKET, version: stamp, backend: 12'h0D3};
-    foreach (boundary_passed[s]) boundary_passed[s] = 0;
+      // Predict both views
+      tracked_result = '{counted: 1, transition: 1, bucket: index, tier: TIER_TRACKED, version: model.version, backend: 12'h0D3};
+      pending_result = '{counted: 0, transition: 1, bucket: index, tier: TIER_PENDING, version: stamp, backend: 12'h0D3};
+      new_result = '{counted: 1, transition: 0, bucket: index, tier: TIER_NEW, version: model.version, backend: 12'h0D3};
+      bucket_result = '{counted: 0, transition: 0, bucket: index, tier: TIER_BUCKET, version: stamp, backend: 12'h0D3};
+      foreach (boundary_passed[s]) boundary_passed[s] = 0;
+      foreach (boundary_straddled[s]) boundary_straddled[s] = 0;
 
-    // Start the pairs a cycle apart in the two halves, then close the held flows
-    for (int s = 0; s < SLICES; s++) begin
-      if (s >= SLICES / 2) gap(s, 1);
-      repeat (28) begin
-        flow = find_key(3);
-        send_boundary(s, with_flags(flow, FLAGS_SYN), tracked_result, new_result);
-        send_boundary(s, flow, pending_result, bucket_result);
+      // Send the pairs, then close the held flows
+      for (int s = 0; s < SLICES; s++) begin
+        if ((s >= SLICES / 2) != (round == 1)) gap(s, 1);
+        repeat (28) begin
+          flow = find_key(index);
+          send_boundary(s, with_flags(flow, FLAGS_SYN), tracked_result, new_result);
+          send_boundary(s, flow, pending_result, bucket_result);
+        end
       end
+      wait_cycles(16);
+      repeat (SLICES) close_queue.push_back(owed.pop_front());
+      wait_directed();
+      wait_closes();
+      if (model.oldest != stamp) fail($sformatf("model: O did not reach the stamp of bucket %0d", index));
+      foreach (boundary_passed[s]) if (!boundary_passed[s]) fail($sformatf("slice %0d: no lookup saw O after its step", s));
+      straddled = "";
+      foreach (boundary_straddled[s]) if (boundary_straddled[s]) straddled = {straddled, $sformatf(" %0d", s)};
+      $display("tiers: slices with a pair across the step:%s", straddled);
+      land_inserts();
+      close_owed();
     end
-    wait_cycles(16);
-    repeat (SLICES) close_queue.push_back(owed.pop_front());
-    wait_directed();
-    wait_closes();
-    if (model.oldest != stamp) fail("model: O did not reach the stamp of bucket 3");
-    foreach (boundary_passed[s]) if (!boundary_passed[s]) fail($sformatf("slice %0d: no lookup saw O after its step", s));
-    land_inserts();
+    close_lane_count = 0;
   endtask
 
   // A lookup never falls back from transit to pending
