@@ -167,6 +167,8 @@ Code Name      Returned for                                                 Back
 Codes 10 to 15 are never returned. A new connection that matches an entry (tiers 2, 3 and 4) is
 a reopened connection. It returns the entry's backend with version V and counted 1. The counted
 bit is 1 for tiers 5, 6 and 7 and for reopened connections, and 0 otherwise.
+Entries are made only for buckets in transition and retire with their stamp, so the transition
+bit is 1 for tiers 2 to 6 and 8, and 0 for tiers 0, 1, 7 and 9.
 
 Close lanes
 -----------
@@ -248,8 +250,7 @@ Address             Name     Access Reset       Fields
 =================== ======== ====== =========== ==============================================
 
 * A PUBLISH write ends with PSLVERR and changes nothing while STATUS bit 1 is 0.
-* A BUCKET write ends with PSLVERR and changes nothing while STATUS bit 1 is 0 or while the
-  bucket is in transition. Otherwise it is written into all eight slices with stamp V + 1, valid 1
+* A BUCKET write ends with PSLVERR and changes nothing while the bucket is in transition. Otherwise it is written into all eight slices with stamp V + 1, valid 1
   and parity. You must give the bucket's present current backend as the previous backend.
 * STATUS bit 1 is 1 when V + 2 is free, as defined in the specification, section Versions.
 * Writing 1 to an ERRORS bit clears it. An error in the cycle of the clear sets the bit again.

@@ -82,28 +82,27 @@ Remap and publish
 You remap a bucket with one write to the BUCKET register, which gives the bucket index and both
 backends. You must give the bucket's present current backend as the new previous backend. The
 write needs no read of the slices and completes at any lookup rate. The top checks it against
-its shadow of the 256 bucket stamps and transition states and refuses it with PSLVERR when
-either of these holds:
-
-* the bucket is in transition, because a second remap would lose the backend of the oldest
-  connections, or
-* V + 2 is not free (STATUS bit 1 is 0), so that every accepted remap can be published.
+its shadow of the 256 bucket stamps and transition states and refuses it with PSLVERR when the
+bucket is in transition, because a second remap would lose the backend of the oldest
+connections. The ring condition needs no test here: the publish rule keeps V + 1 different
+from O and clean, so the stamp V + 1 is always newer than O.
 
 An accepted remap is stamped V + 1 and written into all eight slices on the same clock edge as
 a masked half-word write.
 
 You then publish V + 1 with a write to PUBLISH, which the top refuses with PSLVERR while V + 2
-is not free. A publish is therefore refused under the same ring condition as a remap.
-Because a connection opened before the remap is counted under V or older, the bucket leaves
+is not free. Because a connection opened before the remap is counted under V or older, the bucket leaves
 transition only when all of those versions have drained and O has reached the stamp.
 
-The shadow holds a stamp, a valid bit and a bit that says whether the two backends differ. The
-top walks the shadow, one entry a cycle, and clears the difference bit of each entry whose
-stamp is no longer newer than O, so that its view matches the aged buckets in the slices. The
-walk covers all 256 entries in 256 cycles. A version number can come back into the newer range
-only after about 60 further publishes. Each publish is an APB access of at least two ``pclk``
-cycles, which makes at least 60 x 20 ns = 1,200 cycles. The walk passes each entry several
-times in between.
+The shadow holds a stamp and a bit that says whether the two backends differ. The top walks
+the shadow, one entry a cycle, and clears the difference bit of each entry whose stamp is no
+longer newer than O, so that its view matches the aged buckets in the slices. The walk covers
+all 256 entries in 256 cycles. With 63 versions live, a stamp that O has just passed can come
+back into the newer range at the next publish, once every slice has finished a scrub pass
+(at least 512 cycles) and two APB accesses have run. An entry that the walk has not yet reached
+then still reads as in transition, so its bucket's remap is refused until the walk passes it.
+The shadow never reads a bucket as stable that the slices hold in transition, because a stamp
+re-enters the newer range only after every slice has aged it.
 
 Lookup decision
 ---------------
@@ -167,7 +166,7 @@ Inserts
 A tracked new connection pushes an entry into the pending-insert queue of its slice. The entry
 holds the tag, the transit and spill sets, the bucket's current backend, and the bucket's stamp
 as its version, and it retires exactly when its bucket leaves transition. The queue has
-``QUEUE_DEPTH`` entries (16). Queue match and the insert decision take one cycle, and each
+``QUEUE_DEPTH`` entries (32). Queue match and the insert decision take one cycle, and each
 lookup sees the push of the lookup just before it.
 
 The insert-and-spill controller drains the queue in idle reads, which are cycles without a valid
@@ -226,14 +225,14 @@ reads, which gives these limits when a lookup arrives in every cycle:
 * up to ``QUEUE_DEPTH`` tracked new connections are held in the queue and served from the
   pending tier for as long as the full rate lasts, and the next tracked new connection is
   returned as dropped,
-* publishes and remaps are refused once V + 2 has been V + 1 before and has not been covered by
+* publishes are refused once V + 2 has been V + 1 before and has not been covered by
   a scrub pass, which happens at the latest 63 publishes after the core reset and otherwise
   once the passes already finished are used up.
 
 As a user you see the following. A dropped connection gets the current backend on its first
 packet and the previous backend on later ones, and the connection breaks (tier 6, STAT 8). A queued
-connection that finds no free way is broken in the same way later (STAT 9). A refused PUBLISH or
-BUCKET write ends with PSLVERR and STATUS bit 1 is low. You can retry once the load has allowed
+connection that finds no free way is broken in the same way later (STAT 9). A refused PUBLISH
+write ends with PSLVERR and STATUS bit 1 is low. You can retry once the load has allowed
 scrub passes. Lookups, results and count events continue at full rate throughout.
 
 Operation without losses needs idle reads in each slice for three things:
