@@ -45,6 +45,70 @@ proc on_free_tree { net port_net } {
   return 0
 }
 
+# Split long clock leaves
+# The trees behind the queue slots' clock gates stop at 15 sinks a leaf whatever their spread,
+# and a leaf of 10 flops over 81 um reached 61 ps of clock slew at TT, over the 60 ps limit.
+# A leaf wider than 50 um gives its far half to a second buffer of its own size.
+set dbu [$block getDbUnitsPerMicron]
+set split_limit [expr { 50.0 * $dbu }]
+set split_nets 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [is_register [$iterm getInst]] } {
+      lappend sinks [concat $iterm [[$iterm getInst] getLocation]]
+    }
+  }
+  if { [llength $sinks] < 4 || [llength $sinks] != [llength [$net getITerms]] - 1 } {
+    continue
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $width + $height <= $split_limit } {
+    continue
+  }
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr { [llength $sinks] / 2 }]
+  set near [lrange $sinks 0 [expr { $half - 1 }]]
+  set far [lrange $sinks $half end]
+  set driver_inst [$driver getInst]
+  set driver_position [lindex [$driver_inst getLocation] [expr { $axis - 1 }]]
+  set near_mean [expr { [tcl::mathop::+ {*}[lmap sink $near { lindex $sink $axis }]] / double([llength $near]) }]
+  set far_mean [expr { [tcl::mathop::+ {*}[lmap sink $far { lindex $sink $axis }]] / double([llength $far]) }]
+  if { abs($near_mean - $driver_position) > abs($far_mean - $driver_position) } {
+    set far $near
+  }
+
+  set name "[$driver_inst getName]_split"
+  set buffer [odb::dbInst_create $block [$driver_inst getMaster] $name]
+  set split_net [odb::dbNet_create $block "[$net getName]_split"]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect [input_net $driver_inst]
+  [$buffer findITerm Y] connect $split_net
+  foreach sink $far {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $split_net
+  }
+  set x [expr { round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 1 }]] / double([llength $far])) }]
+  set y [expr { round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 2 }]] / double([llength $far])) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr split_nets
+  puts "Clock tree: [$net getName] spans [format %.1f [expr { ($width + $height) / $dbu }]] um,\
+    [llength $far] of [llength $sinks] flops moved to $name"
+}
+puts "Clock tree: $split_nets leaves split"
+
 # Leaf buffers of the free register tree, with their locations
 set leaves {}
 foreach inst [$block getInsts] {
@@ -264,10 +328,170 @@ dict for {name inst} $port_registers {
 puts "Clock tree: [dict size $port_registers] port registers, worst [format %.1f $worst_port] ps\
   from the mean, $moved moved"
 
+# Order each scan chain by clock leaf
+# The chains were stitched by location before the tree existed, so neighbours often sat on
+# different leaves and the shift paths took most of the hold buffers. Each chain keeps its flops
+# and its ends, and the flops of one leaf become neighbours, in their old order.
+proc scan_source { inst } {
+  set net [[$inst findITerm SI] getNet]
+  for { set depth 0 } { $depth < 16 && $net != "NULL" } { incr depth } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return [list port [[lindex [$net getBTerms] 0] getName]]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return {}
+    }
+    set driver_inst [$driver getInst]
+    if { [is_register $driver_inst] } {
+      return [list flop $driver_inst]
+    }
+    if { ![string match "BUF*" [[$driver_inst getMaster] getName]] } {
+      return {}
+    }
+    set net [input_net $driver_inst]
+  }
+  return {}
+}
+
+proc remove_unloaded_buffers { net } {
+  while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return
+    }
+    set inst [$driver getInst]
+    if { ![string match "BUF*" [[$inst getMaster] getName]] } {
+      return
+    }
+    set upstream [input_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+set successor {}
+set chain_heads {}
+foreach inst [$block getInsts] {
+  if { ![is_register $inst] } {
+    continue
+  }
+  lassign [scan_source $inst] kind source
+  if { $kind eq "flop" } {
+    dict set successor [$source getName] $inst
+  } elseif { $kind eq "port" && [string match "scan_in*" $source] } {
+    dict set chain_heads $source $inst
+  } else {
+    utl::error FLW 922 "scan input of [$inst getName] does not trace to a flop or a scan input"
+  }
+}
+
+dict for {port head} $chain_heads {
+  set order [list $head]
+  while { [dict exists $successor [[lindex $order end] getName]] } {
+    lappend order [dict get $successor [[lindex $order end] getName]]
+  }
+
+  # Rank each leaf by the mean position of its flops
+  set positions {}
+  set index 0
+  foreach inst $order {
+    dict lappend positions [[[$inst findITerm CLK] getNet] getName] $index
+    incr index
+  }
+  set keyed {}
+  set index 0
+  foreach inst $order {
+    set members [dict get $positions [[[$inst findITerm CLK] getNet] getName]]
+    set rank [expr { [tcl::mathop::+ {*}$members] / double([llength $members]) }]
+    lappend keyed [list $rank $index $inst]
+    incr index
+  }
+  set new_order [lmap item [lsort -real -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+
+  # Keep the chain from ending on a synchronizer's first stage
+  set end [expr { [llength $new_order] - 1 }]
+  while { $end > 0 && [string match "*sync*stage1*" [[lindex $new_order $end] getName]] } {
+    incr end -1
+  }
+  set new_order [concat [lreplace $new_order $end $end] [list [lindex $new_order $end]]]
+
+  # Find the chain's ends
+  set head_net [[$head findITerm SI] getNet]
+  set old_last [[lindex $order end] findITerm QN]
+  set tail {}
+  foreach iterm [[$old_last getNet] getITerms] {
+    set load [$iterm getInst]
+    if { [$iterm isInputSignal] && ![is_register $load] && [string match "BUF*" [[$load getMaster] getName]] } {
+      set net [output_net $load]
+      for { set depth 0 } { $depth < 16 && $net != "NULL" } { incr depth } {
+        if { [llength [$net getBTerms]] > 0 } {
+          if { [string match "scan_out*" [[lindex [$net getBTerms] 0] getName]] } {
+            set tail $iterm
+          }
+          break
+        }
+        set next NULL
+        foreach other [$net getITerms] {
+          if { [$other isInputSignal] && [string match "BUF*" [[[$other getInst] getMaster] getName]] } {
+            set next [output_net [$other getInst]]
+          }
+        }
+        set net $next
+      }
+    }
+  }
+  if { $tail == {} } {
+    utl::error FLW 923 "the chain from $port has no path to a scan output"
+  }
+
+  # Restitch the scan inputs and move the tail
+  set changes_before 0
+  set changes_after 0
+  for { set i 1 } { $i < [llength $order] } { incr i } {
+    if { [[[lindex $order $i] findITerm CLK] getNet] != [[[lindex $order [expr { $i - 1 }]] findITerm CLK] getNet] } {
+      incr changes_before
+    }
+    if { [[[lindex $new_order $i] findITerm CLK] getNet] != [[[lindex $new_order [expr { $i - 1 }]] findITerm CLK] getNet] } {
+      incr changes_after
+    }
+  }
+  set stale {}
+  set previous_net $head_net
+  foreach inst $new_order {
+    set scan_pin [$inst findITerm SI]
+    set old_net [$scan_pin getNet]
+    if { $old_net != $previous_net } {
+      $scan_pin disconnect
+      $scan_pin connect $previous_net
+      lappend stale [$old_net getName]
+    }
+    set previous_net [[$inst findITerm QN] getNet]
+  }
+  if { [$tail getNet] != $previous_net } {
+    $tail disconnect
+    $tail connect $previous_net
+  }
+  foreach name [lsort -unique $stale] {
+    set net [$block findNet $name]
+    if { $net != "NULL" } {
+      remove_unloaded_buffers $net
+    }
+  }
+  puts "Scan chains: $port has [llength $new_order] flops, leaf changes $changes_before before and\
+    $changes_after after, last [[lindex $new_order end] getName]"
+}
+
 # Read the constraints again once the tree exists
 # Port budgets count from the registers' mean clock arrival, which only a built tree gives.
 read_sdc $::env(SLICE_SDC_FILE)
 estimate_parasitics -placement
+
+# Repair slew with scan_en free
+# Placement repaired the nets while the functional constraints held scan_en at 0, and
+# extraction then found its tree at 335 ps against the 320 ps limit.
+repair_design_helper
 
 # Repair setup and hold
 repair_timing_helper

@@ -3,7 +3,8 @@
 SLICE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_HOME ?= /opt/orfs/flow
 SLICE_WORK := $(SLICE_ROOT)/build/transit_slice
-SLICE_RESULTS := $(SLICE_WORK)/results/asap7/transit_slice/base
+SLICE_VARIANT ?= base
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/transit_slice/$(SLICE_VARIANT)
 
 # DFFHQx4 has no scan twin, and the platform's own list would replace one set in config.mk.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -11,6 +12,7 @@ SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(SLICE_ROOT)/flow/slice/config.mk \
 	WORK_HOME=$(SLICE_WORK) \
+	FLOW_VARIANT=$(SLICE_VARIANT) \
 	NUM_CORES=8 \
 	DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
@@ -36,23 +38,56 @@ slice-route:
 slice-finish:
 	$(SLICE_ORFS) finish
 
-# Hand-off views of the routed slice for the top, each corner in an openroad session of its own
+# Rebuild from the power grid to GDS on the variant's own synthesis, floorplan and macro row.
+# The steps run unconditionally, so that an edit of a later hook or setting takes effect.
+.PHONY: slice-regrid
+slice-regrid:
+	$(SLICE_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-place do-cts do-route do-finish do-gds
+
+# Timing ECO on the routed slice
+# Cells on the last setup or hold misses change threshold flavor only, which moves no cell or
+# wire. The final report and the GDS are then rebuilt in a variant of their own.
+SLICE_ECO_VARIANT ?= $(SLICE_VARIANT)_eco
+SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/transit_slice/$(SLICE_ECO_VARIANT)
+SLICE_ECO_LOGS := $(SLICE_WORK)/logs/asap7/transit_slice/$(SLICE_ECO_VARIANT)
+
+.PHONY: slice-eco
+slice-eco:
+	@test -f $(SLICE_RESULTS)/6_final.odb -a -f $(SLICE_RESULTS)/6_final.spef || \
+		{ echo "slice-eco: no routed slice with parasitics under $(SLICE_RESULTS)"; exit 1; }
+	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_ECO_LOGS)
+	cp -p $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_ECO_RESULTS)/
+	cp -p $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_1_fill.sdc
+	cp -p $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
+	cd $(SLICE_ROOT) && ECO_DB=$(SLICE_RESULTS)/6_final.odb ECO_SPEF=$(SLICE_RESULTS)/6_final.spef \
+		ECO_SDC=constraints/transit_slice_flow.sdc ECO_OUT=$(SLICE_ECO_RESULTS)/6_1_fill.odb \
+		ECO_SETUP_TARGET=3 ECO_HOLD_FLOOR=3 FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_splash -threads 8 flow/slice/eco.tcl 2>&1 | tee $(SLICE_ECO_LOGS)/7_eco.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	$(SLICE_ORFS) FLOW_VARIANT=$(SLICE_ECO_VARIANT) do-6_report do-gds
+
+# Hand-off views of the routed slice for the top, each corner in an openroad session of its own.
+# They are written beside the run and moved into build/views together once all three exist.
 SLICE_VIEWS := $(SLICE_ROOT)/build/views
+SLICE_VIEWS_STAGE := $(SLICE_RESULTS)/views
 SLICE_VIEWS_DEPS ?= slice-finish
 
 slice-views: $(SLICE_VIEWS_DEPS)
 	@test -f $(SLICE_RESULTS)/6_final.odb -a -f $(SLICE_RESULTS)/6_final.spef || \
 		{ echo "slice-views: no routed slice with parasitics under $(SLICE_RESULTS)"; exit 1; }
-	mkdir -p $(SLICE_VIEWS)
-	grep -v '^ *set_driving_cell' $(SLICE_ROOT)/constraints/transit_slice.sdc > $(SLICE_VIEWS)/transit_slice_views.sdc
+	rm -rf $(SLICE_VIEWS_STAGE) && mkdir -p $(SLICE_VIEWS_STAGE) $(SLICE_VIEWS)
+	grep -v '^ *set_driving_cell' $(SLICE_ROOT)/constraints/transit_slice.sdc > $(SLICE_VIEWS_STAGE)/transit_slice_views.sdc
 	for corner in SS TT FF; do \
 		cd $(SLICE_ROOT) && VIEW_CORNER=$$corner VIEW_DB=$(SLICE_RESULTS)/6_final.odb \
-			VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_SDC=$(SLICE_VIEWS)/transit_slice_views.sdc \
-			VIEW_DIR=$(SLICE_VIEWS) openroad -exit -no_splash -threads 4 flow/slice/views.tcl \
-			> $(SLICE_VIEWS)/transit_slice_$$corner.log 2>&1 || { tail -20 $(SLICE_VIEWS)/transit_slice_$$corner.log; exit 1; }; \
-		grep -q "^Slice views: wrote .*_$$corner.lib" $(SLICE_VIEWS)/transit_slice_$$corner.log || exit 1; \
+			VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_SDC=$(SLICE_VIEWS_STAGE)/transit_slice_views.sdc \
+			VIEW_DIR=$(SLICE_VIEWS_STAGE) openroad -exit -no_splash -threads 4 flow/slice/views.tcl \
+			> $(SLICE_VIEWS_STAGE)/transit_slice_$$corner.log 2>&1 || { tail -20 $(SLICE_VIEWS_STAGE)/transit_slice_$$corner.log; exit 1; }; \
+		grep -q "^Slice views: wrote .*_$$corner.lib" $(SLICE_VIEWS_STAGE)/transit_slice_$$corner.log || exit 1; \
 		echo "slice-views: wrote the $$corner view"; \
 	done
+	test -s $(SLICE_VIEWS_STAGE)/transit_slice.lef
+	mv -f $(SLICE_VIEWS_STAGE)/* $(SLICE_VIEWS)/
+	@echo "slice-views: moved the LEF and the SS, TT and FF views from $(SLICE_RESULTS) into $(SLICE_VIEWS)"
 
 SLICE_CHECK_ENV = SLICE_RESULTS=$(SLICE_RESULTS) SLICE_CONFIG=flow/slice/config.mk
 SLICE_CHECK = openroad -exit -no_splash -threads 4 scripts/check_slice_floorplan.tcl

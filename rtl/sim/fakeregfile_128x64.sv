@@ -21,12 +21,25 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Count the first clock edges
+  // Before the design's reset has reached the enables their flops hold power-up values, which
+  // can collide. Collisions are reported only after that.
+  logic [4:0] settle_count = '0;
+
+  always @(posedge rclk) begin
+    if (settle_count != 5'd31) begin
+      settle_count <= settle_count + 5'd1;
+    end
+  end
+
   // Read, or return X when the same word is written
   always @(posedge rclk) begin
     if (ren_in) begin
       if (wen_in && (waddr_in == raddr_in)) begin
         rdata_out <= 'x;
-        $error("fakeregfile_128x64 %m: read and write of word %0d in one cycle", raddr_in);
+        if (settle_count == 5'd31) begin
+          $error("fakeregfile_128x64 %m: read and write of word %0d in one cycle", raddr_in);
+        end
       end else begin
         rdata_out <= memory[raddr_in];
       end
