@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include flow/slice/slice.mk
 include flow/engine/engine.mk
 include scripts/checks.mk
+include scripts/scan_timing.mk
 
 SIGNOFF_CHECKS_CI := lock,design,bench,mutants
 

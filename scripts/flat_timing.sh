@@ -1,0 +1,133 @@
+#!/usr/bin/env bash
+# Flat timing runs
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+level=${1:-engine}
+work=${FLAT_WORK:-$root/build/checks_scan/flat_timing}
+kit_lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+threads=${FLAT_THREADS:-2}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+
+fail() {
+  echo "flat-timing: FAIL, $*"
+  exit 1
+}
+
+command -v sta > /dev/null || fail "sta not found"
+test -f "$kit_lib/fakeregfile_128x64.lib" || fail "no register file Liberty in $kit_lib"
+
+# Take a level's netlist and parasitics from the database in its sign-off configuration, or
+# from the stock flow's final result while that database is being rebuilt
+final_base() {
+  local configured
+  configured=$(python3 - "$root/signoff/$1.toml" << 'PY'
+import sys, tomllib
+with open(sys.argv[1], "rb") as handle:
+    files = tomllib.load(handle).get("files", {})
+if "odb" not in files:
+    sys.exit(f"{sys.argv[1]} names no database under [files]")
+print(files["odb"].removesuffix(".odb"))
+PY
+  ) || return 1
+  local stock=build/$1/results/asap7/$1/base/6_final
+  if [ ! -f "$root/$configured.v" ] && [ -f "$root/$stock.v" ]; then
+    echo "flat-timing: note: $configured.v does not exist, so $stock.v is used" >&2
+    configured=$stock
+  fi
+  echo "$root/$configured"
+}
+
+slice_base=$(final_base transit_slice) || fail "no slice database configured"
+slice_netlist=${FLAT_SLICE_NETLIST:-$slice_base.v}
+slice_spef=${FLAT_SLICE_SPEF:-$slice_base.spef}
+test -f "$slice_netlist" || fail "slice netlist $slice_netlist does not exist"
+test -f "$slice_spef" || fail "slice parasitics $slice_spef do not exist"
+echo "flat-timing: slice $slice_netlist"
+echo "flat-timing: slice parasitics $slice_spef"
+
+case $level in
+  engine)
+    engine_base=$(final_base transit_engine) || fail "no top database configured"
+    engine_netlist=${FLAT_ENGINE_NETLIST:-$engine_base.v}
+    engine_spef=${FLAT_ENGINE_SPEF:-$engine_base.spef}
+    test -f "$engine_netlist" || fail "top netlist $engine_netlist does not exist"
+    test -f "$engine_spef" || fail "top parasitics $engine_spef do not exist"
+    echo "flat-timing: top $engine_netlist"
+    echo "flat-timing: top parasitics $engine_spef"
+    top=transit_engine
+    netlists="$engine_netlist $slice_netlist"
+    spef=". $engine_spef"
+    for slice in 0 1 2 3 4 5 6 7; do
+      spef="$spef u_slice$slice $slice_spef"
+    done
+    ;;
+  slice)
+    top=transit_slice
+    netlists=$slice_netlist
+    spef=". $slice_spef"
+    ;;
+  *)
+    fail "unknown level $level (engine or slice)"
+    ;;
+esac
+
+# Copy the SEQ Liberty without the condition on the clock gates' falling arc
+# OpenSTA passes no rising edge through an ICG whose SE or ENA is held at 1, so in shift every
+# register behind a clock gate would go untimed.
+mkdir -p "$work/liberty"
+for lib in "$kit_lib"/asap7sc7p5t_SEQ_{RVT,LVT,SLVT}_{SS,FF}_nldm_220123.lib; do
+  copy=$work/liberty/$(basename "$lib")
+  sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' "$lib" > "$copy"
+  removed=$(( $(wc -l < "$lib") - $(wc -l < "$copy") ))
+  test $removed -gt 0 || fail "no clock-gate arc condition found in $(basename "$lib")"
+done
+echo "flat-timing: clock-gate arc conditions removed in $work/liberty"
+
+# Run one session for each mode and corner
+status=0
+summary=()
+for mode in func shift; do
+  case $mode in
+    func) sdc=$root/constraints/$top.sdc ;;
+    shift) sdc=$root/constraints/${top}_shift.sdc ;;
+  esac
+  test -f "$sdc" || fail "constraints $sdc do not exist"
+  for corner in SS FF; do
+    reports=$work/$top/$mode/$corner
+    mkdir -p "$reports"
+    echo "flat-timing: $top $mode at $corner, log in $reports/sta.log"
+    set +e
+    FLAT_TOP=$top FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$reports FLAT_SDC=$sdc \
+      FLAT_NETLISTS=$netlists FLAT_SPEF=$spef FLAT_SEQ_LIB=$work/liberty \
+      timeout 1800 sta -no_splash -threads "$threads" -exit "$root/scripts/flat_timing.tcl" 2>&1 |
+      tee "$reports/sta.log" | grep --line-buffered -E "^flat-timing:|^  "
+    session=${PIPESTATUS[0]}
+    set -e
+    line=$(grep "^flat-timing: $top $mode $corner: setup" "$reports/sta.log" || true)
+
+    # Show the session's own warnings, leaving out the kit Liberty's many timing groups on outputs
+    warnings=$(grep -E "^Warning" "$reports/sta.log" | grep -v -c "^Warning 1212" || true)
+    if [ "$warnings" -gt 0 ]; then
+      echo "flat-timing: $warnings warnings in $mode $corner, such as:"
+      grep -E "^Warning" "$reports/sta.log" | grep -v "^Warning 1212" | head -5
+    fi
+    if [ $session -ne 0 ] || [ -z "$line" ] || grep -q -E "^Error" "$reports/sta.log"; then
+      grep -E "^Error" "$reports/sta.log" | head -10 || true
+      echo "flat-timing: FAIL, session $mode $corner (exit status $session)"
+      status=1
+      summary+=("flat-timing: $top $mode $corner: FAIL")
+    else
+      summary+=("$line")
+    fi
+  done
+done
+
+echo "flat-timing: summary"
+printf '%s\n' "${summary[@]}"
+if [ $status -ne 0 ]; then
+  echo "flat-timing: FAIL"
+  exit 1
+fi
+echo "flat-timing: done, slack is reported and not judged"
