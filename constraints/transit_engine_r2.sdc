@@ -58,12 +58,14 @@ set_output_delay {*}$apb_reference -max 4000 $apb_outputs
 set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
 # Scan chains
-# Chain 10 is the APB domain's own chain, chains 0 to 9 run on the core clock.
+# Chain 10 is the APB domain's own chain, chains 0 to 9 run on the core clock. Chains 0 to 7 start and
+# end on slice pins whose own budgets take 0.5 ns of the period, so the core chain ports keep 0.3 ns
+# outside and leave the rest to the run across the north row.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_input_delay {*}$core_reference -max 500 $core_scan_inputs
+set_input_delay {*}$core_reference -max 300 $core_scan_inputs
 set_input_delay {*}$core_reference -min 0 $core_scan_inputs
-set_output_delay {*}$core_reference -max 500 $core_scan_outputs
+set_output_delay {*}$core_reference -max 300 $core_scan_outputs
 set_output_delay {*}$core_reference -min 0 $core_scan_outputs
 set_input_delay {*}$apb_reference -max 4000 [get_ports {scan_in[10]}]
 set_input_delay {*}$apb_reference -min 0 [get_ports {scan_in[10]}]
@@ -80,10 +82,18 @@ set_false_path -hold -from [get_ports presetn]
 
 # Core and APB crossings
 # The APB handshake passes its request and acknowledge through two-flop synchronizers, and the address,
-# write data and read data are held until the synchronized strobe is seen. One core period bounds every
-# crossing wire so that held data settles before the strobe that qualifies it, and hold is not checked
-# because the two clocks have no phase relation.
+# write data and read data are held until the synchronized strobe is seen. One core period bounds the
+# strobes, the core-ready level and the read data, and hold is not checked because the two clocks have no
+# phase relation.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Held APB access words
+# The front end loads held_write, held_address and held_wdata on the pclk edge that raises apb_request,
+# and the register file takes them into access_* only on a core edge at which request_sync, the second
+# synchronizer stage, is already high. That edge is at least two core periods after the request reaches
+# the first stage, so these paths alone are bounded by 1.5 periods, which leaves half a period for setup
+# and skew.
+set_max_delay 1500 -ignore_clock_latency -from [get_cells u_apb_frontend/held_*] -to [get_cells u_register_file/access_*]

@@ -62,3 +62,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Held APB access words
+# The front end loads held_write, held_address and held_wdata on the pclk edge that raises apb_request,
+# and the register file takes them into access_* only on a core edge at which request_sync, the second
+# synchronizer stage, is already high. That edge is at least two core periods after the request reaches
+# the first stage, so these paths alone are bounded by 1.5 periods, which leaves half a period for setup
+# and skew.
+set_max_delay 1500 -ignore_clock_latency -from [get_cells u_apb_frontend/held_*] -to [get_cells u_register_file/access_*]

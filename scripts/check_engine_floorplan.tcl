@@ -115,7 +115,8 @@ proc inside_boxes {inst boxes margin} {
 set band_area 0.0
 set band_cells 0.0
 set all_boxes {}
-foreach {band key} {west_band ENGINE_WEST_INSTANCES centre_band ENGINE_CENTRE_INSTANCES core_band ENGINE_CORE_INSTANCES} {
+foreach {band key} {west_band ENGINE_WEST_INSTANCES shadow_band ENGINE_SHADOW_INSTANCES core_band ENGINE_CORE_INSTANCES
+  counter_band ENGINE_COUNTER_INSTANCES} {
   set property [odb::dbStringProperty_find $block "band $band"]
   if {$property eq "NULL" || ![dict exists $settings $key]} {
     report band/$band 0 "no boxes or no instance patterns"

@@ -15,10 +15,11 @@ sdc = ["constraints/transit_engine.sdc"]
 name = "shift"
 sdc = ["constraints/transit_engine_shift.sdc"]
 
-# The hardened slice, by the views that its placed or routed database gives
+# The hardened slice, by the views of its routed database and the layout its own configuration names
 [[macro]]
 name = "transit_slice"
 lef = "build/views/transit_slice.lef"
+gds = "build/transit_slice/results/asap7/transit_slice/base/6_final.gds"
 lib = { slow = "build/views/transit_slice_SS.lib", typical = "build/views/transit_slice_TT.lib", fast = "build/views/transit_slice_FF.lib" }
 
 # The kit's model has other ports, so the project's own model stands in
@@ -28,12 +29,13 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["rtl/sim/fakeregfile_128x64.sv"]
 
-# Scan ports in the functional mode, where the chain ends are timed as ordinary ports
+# Scan ports in the functional mode, where the chain ends are timed as ordinary ports beside the
+# slices' own 0.5 ns budgets on their scan pins
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 
 [[inserted]]
 hold = { scan_en = 0 }

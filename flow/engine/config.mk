@@ -17,15 +17,18 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/transit_engine.sdc
+export ENGINE_SDC_FILE = $(PROJECT_ROOT)/constraints/transit_engine.sdc
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# The stock adder map (FAx1, HAxp5) gives slow carry chains on ASAP7, so the counters' adders are
-# left to ABC and its speed script runs once.
+# The stock adder map (FAx1, HAxp5) gives slow carry chains on ASAP7, so the adders are left to ABC.
+# The counters' 26-bit adds take a Sklansky carry tree in place of the platform's Kogge-Stone, which
+# has the same depth and about twice the prefix cells.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS =
+export SYNTH_OPERATIONS_ARGS = -extra-map +/choices/sklansky.v
 
 # Corners
 export CORNERS = slow fast
@@ -34,19 +37,25 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/transit_slice_FF.lib
 export LAYER_PARASITICS_FILE = $(ENGINE_FLOW)/layer_rc.tcl
 
 # Floorplan
-# The die follows the slice outline: four columns and two rows with 12 um channels, a 24 um strip along
-# the south edge for the top's own logic, 6 um at the west and east edges and 8 um at the north edge.
+# The die follows the slice outline: four columns and two rows with 12 um channels, the strip along the
+# south edge for the top's own logic, 6 um at the west and east edges and 2.7 um at the north edge, which
+# carries only the scan pins.
+# The strip is 150 rows. The busiest cut through the placed band crosses about 1,500 nets, and M2, M4
+# and M6 give about 45 tracks per um once the router's derate, the rails and the straps are taken off,
+# so the nets need 33 um and the rest is headroom. At 56% the band is then about 210 um wide, and the
+# rest of the strip is left to the pin escapes.
+export ENGINE_STRIP_HEIGHT = 40.5
+export ENGINE_CHANNEL = 12
+export ENGINE_NORTH_MARGIN = 2.7
 SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ADDITIONAL_LEFS) 2>/dev/null)
-export DIE_AREA = $(shell echo $(SLICE_SIZE) | awk '{ printf "0 0 %.3f %.3f", int((4 * $$1 + 3 * 12 + 12) / 0.054) * 0.054, int((2 * $$2 + 24 + 12 + 8) / 0.27) * 0.27 }')
+export DIE_AREA = $(shell echo $(SLICE_SIZE) | awk '{ printf "0 0 %.3f %.3f", int((4 * $$1 + 3 * $(ENGINE_CHANNEL) + 12) / 0.054) * 0.054, int((2 * $$2 + $(ENGINE_STRIP_HEIGHT) + $(ENGINE_CHANNEL) + $(ENGINE_NORTH_MARGIN)) / 0.27 + 0.5) * 0.27 }')
 # The rows start one row above the south edge, because pdngen drops the vias of a rail that lies on the
 # die edge and leaves the first row's ground unconnected.
 export CORE_AREA = $(shell echo $(DIE_AREA) | awk '{ printf "0 0.27 %s %.3f", $$3, $$4 - 0.27 }')
 export FOOTPRINT_TCL = $(ENGINE_FLOW)/floorplan.tcl
 export TAPCELL_TCL = $(ENGINE_FLOW)/tapcell.tcl
 export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/slice/scan_replace.tcl
-export ENGINE_STRIP_HEIGHT = 24
-export ENGINE_CHANNEL = 12
+export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/post_floorplan.tcl
 
 # Own-logic band
 # Placement repair adds about a tenth to the band's cells, so the band is sized for the grown area.
@@ -54,7 +63,8 @@ export ENGINE_BAND_UTILIZATION = 0.56
 export ENGINE_BAND_GROWTH = 1.10
 # The register file sits in the core group, not beside the APB front end, because its bucket write and
 # counter read paths run between the version control, the shadow and the counters within one cycle.
-export ENGINE_CENTRE_INSTANCES = u_version_counters/* u_bucket_shadow/*
+export ENGINE_SHADOW_INSTANCES = u_bucket_shadow/*
+export ENGINE_COUNTER_INSTANCES = u_version_counters/*
 export ENGINE_CORE_INSTANCES = u_result_registers/* u_version_control/* u_close_port/* u_core_reset/* \
   u_broadcast_registers/* u_register_file/*
 export ENGINE_WEST_INSTANCES = u_apb_frontend/*
@@ -70,5 +80,26 @@ export PRE_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/band_release.tcl
 # The reset and broadcast buffer trees start in the narrow core band and can fill it, so the legalizer
 # may search four times its usual width for a free site.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 100}
+
+# Clock tree
+# The tree builder covers the top's own registers. post_cts.tcl gives the slices a branch of their own,
+# balanced against the internal tree that each slice view gives, and repairs once the port budgets
+# count from the built tree.
+export PRE_CTS_TCL = $(ENGINE_FLOW)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ENGINE_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final
+# The slice's layout is the one that its sign-off configuration names, and its register files have
+# no layout of their own.
+SLICE_GDS := $(shell awk -F'"' '$$1 ~ /^gds *= *$$/ { print $$2; exit }' $(PROJECT_ROOT)/signoff/transit_slice.toml)
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/$(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile_128x64
+export PRE_FINAL_REPORT_TCL = $(ENGINE_FLOW)/layer_rc.tcl

@@ -13,13 +13,16 @@ ENGINE_SLICE_DB ?= $(firstword $(wildcard $(ENGINE_SLICE_RESULTS)/6_final.odb $(
 # DFFHQx4 has no scan twin, and the platform's own list would replace one set in config.mk.
 ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+ENGINE_CORES ?= 6
+
 ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ENGINE_ROOT)/flow/engine/config.mk \
 	WORK_HOME=$(ENGINE_WORK) \
-	NUM_CORES=4 \
+	NUM_CORES=$(ENGINE_CORES) \
 	DONT_USE_CELLS='$(ENGINE_DONT_USE)'
 
-.PHONY: engine-views engine-synth engine-floorplan engine-place engine-place-repair engine-report
+.PHONY: engine-views engine-synth engine-floorplan engine-place engine-place-repair engine-cts engine-route
+.PHONY: engine-finish engine-report
 .PHONY: engine-check-floorplan engine-check-floorplan-fails engine-early engine-r2-trial engine-clean
 
 engine-views:
@@ -46,12 +49,21 @@ engine-place:
 engine-place-repair: engine-place
 	$(ENGINE_ORFS) place_repair_timing
 
+engine-cts:
+	$(ENGINE_ORFS) cts
+
+engine-route:
+	$(ENGINE_ORFS) route
+
+engine-finish:
+	$(ENGINE_ORFS) finish
+
 # ENGINE_STAGE=3_6_place_repair_timing reports the repaired placement
 ENGINE_STAGE ?= 3_place
 
 engine-report: engine-place
 	cd $(ENGINE_ROOT) && ENGINE_RESULTS=$(ENGINE_RESULTS) ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_STAGE=$(ENGINE_STAGE) \
-		openroad -exit -no_splash -threads 4 flow/engine/report_place.tcl > $(ENGINE_WORK)/$(ENGINE_STAGE)_report.log 2>&1 \
+		openroad -exit -no_splash -threads $(ENGINE_CORES) flow/engine/report_place.tcl > $(ENGINE_WORK)/$(ENGINE_STAGE)_report.log 2>&1 \
 		|| { tail -20 $(ENGINE_WORK)/$(ENGINE_STAGE)_report.log; exit 1; }
 	grep -E "^(Placement report|worst slack|tns)" $(ENGINE_WORK)/$(ENGINE_STAGE)_report.log
 	cd $(ENGINE_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_DB=$(ENGINE_RESULTS)/$(ENGINE_STAGE).odb \
@@ -59,12 +71,12 @@ engine-report: engine-place
 
 engine-check-floorplan: engine-place
 	cd $(ENGINE_ROOT) && CHECK_DB=$(ENGINE_RESULTS)/3_place.odb \
-		openroad -exit -no_splash -threads 4 scripts/check_engine_floorplan.tcl
+		openroad -exit -no_splash -threads $(ENGINE_CORES) scripts/check_engine_floorplan.tcl
 
 # The check must fail on the faults the case plants, each by its own item
 engine-check-floorplan-fails: engine-place
 	cd $(ENGINE_ROOT) && CHECK_DB=$(ENGINE_RESULTS)/3_place.odb CHECK_EDIT=tests/cases/engine_floorplan_faults.tcl \
-		openroad -exit -no_splash -threads 4 scripts/check_engine_floorplan.tcl > $(ENGINE_WORK)/check_faults.log 2>&1; \
+		openroad -exit -no_splash -threads $(ENGINE_CORES) scripts/check_engine_floorplan.tcl > $(ENGINE_WORK)/check_faults.log 2>&1; \
 		status=$$?; cat $(ENGINE_WORK)/check_faults.log | grep -E "^(FAIL|Floorplan check)"; \
 		test $$status -ne 0 || { echo "engine-check-floorplan-fails: the check passed"; exit 1; }; \
 		for item in orientation/u_slice5 channel/column1_rows order/2 edge/apb_; do \
@@ -76,15 +88,17 @@ engine-early: engine-place
 	cd $(ENGINE_ROOT) && signoff run signoff/transit_engine.toml --early $(ENGINE_RESULTS)/3_place.odb
 
 # Revision 2 trial: the first plan's pins and delays as the reference, then the east-end result pins
+# ENGINE_TRIAL_STAGE=4_cts runs it on the built tree
 ENGINE_R2_ORDER ?= 6 7 4 5 2 3 0 1
-ENGINE_TRIAL_DIR ?= $(ENGINE_WORK)/r2_trial
+ENGINE_TRIAL_STAGE ?= 3_place
+ENGINE_TRIAL_DIR ?= $(ENGINE_WORK)/r2_trial_$(ENGINE_TRIAL_STAGE)
 
-engine-r2-trial: engine-place
+engine-r2-trial: $(if $(filter 3_%,$(ENGINE_TRIAL_STAGE)),engine-place,engine-cts)
 	mkdir -p $(ENGINE_TRIAL_DIR)
 	for revision in r1 r2; do \
 		cd $(ENGINE_ROOT) && ENGINE_RESULTS=$(ENGINE_RESULTS) ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_REVISION=$$revision \
-			ENGINE_R2_ORDER='$(ENGINE_R2_ORDER)' ENGINE_TRIAL_DIR=$(ENGINE_TRIAL_DIR) \
-			openroad -exit -no_splash -threads 4 flow/engine/r2_trial.tcl > $(ENGINE_TRIAL_DIR)/$$revision.log 2>&1 \
+			ENGINE_R2_ORDER='$(ENGINE_R2_ORDER)' ENGINE_TRIAL_DIR=$(ENGINE_TRIAL_DIR) ENGINE_STAGE=$(ENGINE_TRIAL_STAGE) \
+			openroad -exit -no_splash -threads $(ENGINE_CORES) flow/engine/r2_trial.tcl > $(ENGINE_TRIAL_DIR)/$$revision.log 2>&1 \
 			|| { tail -20 $(ENGINE_TRIAL_DIR)/$$revision.log; exit 1; }; \
 		grep -E "trial:|overflow|Total" $(ENGINE_TRIAL_DIR)/$$revision.log; \
 	done

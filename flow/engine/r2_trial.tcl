@@ -6,9 +6,13 @@ set output_dir $::env(ENGINE_TRIAL_DIR)
 file mkdir $output_dir
 
 # Read the placed top
+# A database after the clock tree is timed with propagated clocks, from which the port budgets count.
+set stage [expr {[info exists ::env(ENGINE_STAGE)] ? $::env(ENGINE_STAGE) : "3_place"}]
 source flow/engine/read_corners.tcl
-read_db $results/3_place.odb
+read_db $results/$stage.odb
 set block [ord::get_db_block]
+set ::clock_tree_built [expr {![string match {[23]_*} $stage]}]
+puts "Revision $revision trial: $stage"
 
 # Move the result buses to the east end
 # The buses run west to east in the order of the variable, on M5 between the M7 request pins of the
@@ -26,7 +30,7 @@ if {$revision eq "r2"} {
   set die_east [ord::dbu_to_microns [[$block getDieArea] xMax]]
   set x [expr {$die_east - 1.0 - ([llength $names] - 1) * $pitch}]
   set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
-  puts "Revision 2 trial: [llength $names] result pins on M5 from x = $x um, pipelines $order west to east"
+  puts [format "Revision 2 trial: %d result pins on M5 from x = %.3f um, pipelines %s west to east" [llength $names] $x $order]
   foreach name $names {
     place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
     set x [expr {$x + $pitch}]
@@ -48,6 +52,15 @@ if {$revision eq "r2"} {
 } else {
   read_sdc constraints/transit_engine.sdc
 }
+
+# Repair as the ECO may
+# Both pin plans get the same buffering and sizing, so that the moved result routes are judged as
+# the ECO would leave them.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
 
 # Route globally
 # The rip-up iterations are capped so that both pin plans finish in minutes, and both get the same cap.

@@ -7,9 +7,19 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # Read both corners with the slice views
 source flow/engine/read_corners.tcl
 read_db $results/$stage.odb
-read_sdc $results/3_place.sdc
+# The flow's placement repair writes no constraints of its own
+set sdc_file $results/$stage.sdc
+if {![file exists $sdc_file]} {
+  set sdc_file $results/3_place.sdc
+}
+read_sdc $sdc_file
 set ::env(PLATFORM_DIR) $platform
 source flow/engine/layer_rc.tcl
+
+# Estimate clock wires on M5 once the tree exists, as the tree was built
+if {![string match {[23]_*} $stage]} {
+  set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement
 
 # Count the cells

@@ -61,31 +61,34 @@ proc fence_group {name insts spans y_high} {
 # Size and place the band
 # Each group gets the width that puts its cells, grown by placement repair, at the target utilization
 # over the full strip height.
-# The core group (result registers, version control, close port, reset and broadcast registers) sits
-# at the die centre beside the clock root, between the two halves of the counter and shadow group, so
-# that every run from a result register to its pin stays short in both pin plans.
+# The core group (result registers, version control, register file, close port, reset and broadcast
+# registers) sits at the die centre beside the clock root, so that every run from a result register to
+# its pin stays short in both pin plans. The shadow lies west of it and the counters east, each in one
+# box of its own, because global placement holds a group to the bounding box of its region and a group
+# split around the core filled the core's box as well.
 set utilization [expr {$::env(ENGINE_BAND_UTILIZATION) / $::env(ENGINE_BAND_GROWTH)}]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 proc band_width {insts utilization height site_width} {
   return [expr {ceil([instance_area $insts] / $utilization / $height / $site_width) * $site_width}]
 }
 set west_insts [band_instances $::env(ENGINE_WEST_INSTANCES)]
-set centre_insts [band_instances $::env(ENGINE_CENTRE_INSTANCES)]
+set shadow_insts [band_instances $::env(ENGINE_SHADOW_INSTANCES)]
 set core_insts [band_instances $::env(ENGINE_CORE_INSTANCES)]
-if {![llength $west_insts] || ![llength $centre_insts] || ![llength $core_insts]} {
+set counter_insts [band_instances $::env(ENGINE_COUNTER_INSTANCES)]
+if {![llength $west_insts] || ![llength $shadow_insts] || ![llength $core_insts] || ![llength $counter_insts]} {
   utl::error FLW 930 "A band group matches no instance"
 }
 set west_width [band_width $west_insts $utilization $strip_top $site_width]
-set centre_width [band_width $centre_insts $utilization $strip_top $site_width]
+set shadow_width [band_width $shadow_insts $utilization $strip_top $site_width]
 set core_width [band_width $core_insts $utilization $strip_top $site_width]
+set counter_width [band_width $counter_insts $utilization $strip_top $site_width]
 set die_centre [expr {round(([$die xMin] + [$die xMax]) / 2.0 / $dbu / $site_width) * $site_width}]
 set core_low [expr {round(($die_centre - $core_width / 2) / $site_width) * $site_width}]
 set core_high [expr {$core_low + $core_width}]
 fence_group west_band $west_insts [list 0 $west_width] $strip_top
+fence_group shadow_band $shadow_insts [list [expr {$core_low - $shadow_width}] $core_low] $strip_top
 fence_group core_band $core_insts [list $core_low $core_high] $strip_top
-set half_width [expr {round($centre_width / 2 / $site_width) * $site_width}]
-fence_group centre_band $centre_insts [list [expr {$core_low - $half_width}] $core_low \
-  $core_high [expr {$core_high + $half_width}]] $strip_top
+fence_group counter_band $counter_insts [list $core_high [expr {$core_high + $counter_width}]] $strip_top
 
 # Insert taps and end caps
 tapcell \

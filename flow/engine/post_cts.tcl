@@ -1,0 +1,171 @@
+# Transit engine post clock tree repair
+
+# Read the slices' insertion delay
+# Each slice view gives its internal clock tree as min and max clock tree path arcs on clk, and the
+# slice's registers sit at the middle of the two.
+proc slice_insertion {lib_file} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 970 "$lib_file has no ${side}_clock_tree_path arc on clk"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+set insertion [dict create \
+  slow [slice_insertion $::env(SLICE_VIEWS)/transit_slice_SS.lib] \
+  fast [slice_insertion $::env(SLICE_VIEWS)/transit_slice_FF.lib]]
+
+# Read the constraints again once the tree exists
+# Port budgets count from the registers' mean clock arrival, which only a built tree gives.
+set ::clock_tree_built 1
+read_sdc $::env(ENGINE_SDC_FILE)
+
+# Add a clock buffer fed from a net, and return the net it drives
+proc clock_buffer {master_name name input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Put delay buffers in front of a clock buffer
+proc delay_input {inst count prefix} {
+  set iterm [$inst findITerm A]
+  for {set step 0} {$step < $count} {incr step} {
+    set name ${prefix}_[llength [[ord::get_db_block] getInsts]]
+    set net [clock_buffer BUFx4_ASAP7_75t_R $name [$iterm getNet] {*}[$inst getLocation]]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Measure each column's slice registers against the register mean at the slow corner
+proc column_offsets {insertion} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] clock_name latencies means
+  set offsets {}
+  for {set column 0} {$column < 4} {incr column} {
+    set sum 0.0
+    foreach index [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
+      set arrival [::clock_arrival::at_vertex [lindex [[get_pins u_slice$index/clk] vertices] 0] rise]
+      set sum [expr {$sum + [dict get $arrival clk slow] * 1e12 + [dict get $insertion slow] \
+        - [dict get $means slow] * 1e12}]
+    }
+    lappend offsets [expr {$sum / 2}]
+  }
+  return $offsets
+}
+
+# Hang the slices on a branch of their own
+# A root buffer beside the clock pin feeds one buffer per column under the south slice's clock pin,
+# which drives both slices of the column. A run of more than 100 um gets a repeater halfway.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set port_net [[$block findBTerm clk] getNet]
+set tree_loads {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tree_loads $iterm
+  }
+}
+set pin_box [[$block findBTerm clk] getBBox]
+set root_x [$pin_box xMin]
+set slice_net [clock_buffer BUFx16f_ASAP7_75t_R clkbuf_slice_root $port_net $root_x $row_height]
+set column_buffers {}
+for {set column 0} {$column < 4} {incr column} {
+  set south [$block findInst u_slice[expr {2 * $column}]]
+  set north [$block findInst u_slice[expr {2 * $column + 1}]]
+  set clock_x [[[$south findITerm clk] getBBox] xMin]
+  set y [expr {[[$south getBBox] yMin] - 4 * $row_height}]
+  set feed $slice_net
+  if {abs($clock_x - $root_x) > 100 * [$block getDbUnitsPerMicron]} {
+    set feed [clock_buffer BUFx12f_ASAP7_75t_R clkbuf_slice_repeater$column $slice_net \
+      [expr {($clock_x + $root_x) / 2}] $y]
+  }
+  set column_net [clock_buffer BUFx12f_ASAP7_75t_R clkbuf_slice_column$column $feed $clock_x $y]
+  [$south findITerm clk] connect $column_net
+  [$north findITerm clk] connect $column_net
+  lappend column_buffers [$block findInst clkbuf_slice_column$column]
+}
+set offsets [column_offsets $insertion]
+puts "Clock tree: slice columns [lmap offset $offsets {format %+.1f $offset}] ps from the register mean"
+
+# Delay the register tree while a column is late
+# The register tree moves behind a buffer of its own, one delay buffer is measured in front of it,
+# and the rest are added by that step.
+set latest [tcl::mathfunc::max {*}$offsets]
+if {$latest > 15.0} {
+  set register_net [clock_buffer BUFx16f_ASAP7_75t_R clkbuf_register_root $port_net $root_x [expr {2 * $row_height}]]
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $register_net
+  }
+  set register_root [$block findInst clkbuf_register_root]
+  set offsets [column_offsets $insertion]
+  set latest [tcl::mathfunc::max {*}$offsets]
+  delay_input $register_root 1 clkbuf_register_delay
+  set measured [column_offsets $insertion]
+  set step [expr {$latest - [tcl::mathfunc::max {*}$measured]}]
+  if {$step > 1.0 && [tcl::mathfunc::max {*}$measured] > 10.0} {
+    delay_input $register_root [expr {int(([tcl::mathfunc::max {*}$measured] - 5.0) / $step + 0.5)}] clkbuf_register_delay
+  }
+  set offsets [column_offsets $insertion]
+  puts "Clock tree: after the register delay, slice columns [lmap offset $offsets {format %+.1f $offset}] ps"
+}
+
+# Delay each early column
+set early 0
+foreach inst $column_buffers offset $offsets {
+  if {$offset < -15.0} {
+    delay_input $inst 1 clkbuf_slice_delay
+    incr early
+  }
+}
+if {$early} {
+  set measured [column_offsets $insertion]
+  foreach inst $column_buffers offset $offsets after $measured {
+    set step [expr {$after - $offset}]
+    if {$offset < -15.0 && $step > 1.0 && $after < -10.0} {
+      delay_input $inst [expr {int((-$after - 5.0) / $step + 0.5)}] clkbuf_slice_delay
+    }
+  }
+}
+
+# Report the slice clock balance
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] clock_name latencies means
+dict for {corner mean} $means {
+  puts [format "Clock tree: mean register clock arrival %.1f ps at %s" [expr {$mean * 1e12}] $corner]
+}
+for {set index 0} {$index < 8} {incr index} {
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins u_slice$index/clk] vertices] 0] rise]
+  set report {}
+  dict for {corner time} [dict get $arrival clk] {
+    set offset [expr {$time * 1e12 + [dict get $insertion $corner] - [dict get $means $corner] * 1e12}]
+    lappend report [format "pin %.1f ps, registers %+.1f ps from the mean at %s" [expr {$time * 1e12}] $offset $corner]
+  }
+  puts "Clock tree: u_slice$index [join $report {; }]"
+}
+
+# Read the constraints again for the final tree
+read_sdc $::env(ENGINE_SDC_FILE)
+estimate_parasitics -placement
+
+# Repair setup and hold
+repair_timing_helper
+
+# Legalize the repair buffers
+detailed_placement
+check_placement -verbose
