@@ -437,9 +437,9 @@ register tree. RVT is the primary threshold, and LVT and SLVT are used for repai
 Top
 ---
 
-The top is about 576 x 192 um and holds two rows of four slices, all in R0 so that their ports
+The top is 591.84 x 206.82 um (2.86:1) and holds two rows of four slices, all in R0 so that their ports
 face south, with 12 um channels between columns and between rows. Column c holds pipeline 2c in
-the south row and pipeline 2c + 1 in the north row. A 24 um strip along the south edge holds
+the south row and pipeline 2c + 1 in the north row. A 40.5 um strip along the south edge holds
 the top's own logic in bands placed at 56%. The counters, the bucket shadow, the broadcast
 registers, the capture registers for the slices' outputs and the 264 result registers form one
 group at the centre beside the clock root. The register file joins that group, because its
@@ -521,6 +521,15 @@ bundle to the east end, the results of the south slices 4 and 6 (66), their othe
 (2 x 53 = 106) and the broadcast (60), about 500 wires or 57% of the 875 tracks. The 12 um row
 channel has 437 tracks on M4 and M6 and carries the same traffic for the north slices 5 and 7
 without the bundle, about 232 wires or 53%.
+
+As built, the top's own logic is 29,085 cells after synthesis and 4,838 um2 after placement,
+and the worst vertical cut of the strip carries about 1,500 nets, counting the band's own
+wiring. At 56% the band needs about 8,640 um2, and at about 45 horizontal tracks a um on M2, M4
+and M6 the cut needs 33 um of strip. The strip is therefore 40.5 um (150 rows), which puts that
+cut at about 81% of its tracks. With the slice outline of 135.97 x 75.87 um the die is
+591.84 x 206.82 um (2.86:1): four columns at a pitch of 147.96 um, rows at a pitch of 87.75 um,
+and a north margin of 2.7 um, because the north edge carries only the scan pins. A 24 um strip
+overflowed at global routing by about 148,000 edges (top placement 1).
 
 Pins
 ----
@@ -618,19 +627,21 @@ Size
 
 The counts come from the flow's synthesis (Yosys without its generic ABC pass, then the flow's
 ABC speed script) and from placement, with taps, fill and macros left out. The slice
-figures come from the run recorded as slice placement 1 and the top's from top placement 1.
+figures come from the run recorded as slice placement 1 and the top's from top placement 2, whose
+synthesis maps with ABC and a Sklansky carry tree (the first placement, with the slice's
+settings, had 34,404 and 37,233).
 
 ============================= ======================== ========================= =============
 Item                          Plan                     Synthesis                 Placement
 ============================= ======================== ========================= =============
 ``QUEUE_DEPTH``               16 (8 to 32 accepted)    32                        32
 cells per ``transit_slice``   24,000                   20,270 (7 macros aside)   20,665
-cells of ``transit_engine``   17,000                   34,404                    37,233
-cells of the whole engine     209,000                  196,564                   202,553
+cells of ``transit_engine``   17,000                   29,085                    32,045
+cells of the whole engine     209,000                  191,245                   197,365
 ============================= ======================== ========================= =============
 
 At the first synthesis of the slice a quick mapping gave 10,050 cells at a depth of 8, 12,689 at
 16, 15,130 at 24 and 17,527 at 32, so the largest accepted depth is the one nearest 24,000 cells
 and was chosen. Nothing was added to reach the estimate. The top's own logic is twice its
 estimate. Its 64 saturating counters, each able to take up to twelve updates a cycle, account
-for 24,031 of its cells, and the 256-entry stamp shadow for 5,966.
+for 20,437 of its 29,085 cells.
