@@ -34,6 +34,9 @@ puts "Slice views: wrote $::env(VIEW_DIR)/transit_slice_$corner.lib"
 
 # Write the abstract once
 if { $corner eq "SS" } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/transit_slice.lef
+  # Keep the slice's own obstruction shapes
+  # A bloated abstract covers the M5 pins on the south edge, and the top's router then finds no
+  # access point for them (DRT-0073).
+  write_abstract_lef $::env(VIEW_DIR)/transit_slice.lef
   puts "Slice views: wrote $::env(VIEW_DIR)/transit_slice.lef"
 }

@@ -21,7 +21,8 @@ The engine is not signed off. Figures below are from commit 4a58762 and the runs
 
 Closed: specification, interface and review table; reference model, RTL of both levels at full
 size, testbench (twelve runs, all passing) with mutants and coverage over the bars; the slice
-routed to GDS, ECO'd and passing every timing, layout and deck check of `signoff` (slice route 2);
+routed to GDS and ECO'd, where a whole `signoff run` passes 27 checks and fails only `rtl`
+(slice route 2);
 the top placed with no global-route overflow and its clock tree built (top placement 2); the
 own checks (reset X, latency, cells and SLVT, floorplans, scan shift, flat timing of the slice).
 
