@@ -55,7 +55,11 @@ Routing stops before global routing at the router's pin access::
     [ERROR DRT-0073] No access point for u_slice0/bcast_bucket_current[0]
 
 Shifting the slices by 6 to 64 dbu, removing the supply wiring, clearing cells within 10 um of
-the pins and every via-access option did not clear it. The cause is not found.
+the pins and every via-access option did not clear it. The slice abstract had been written with
+bloated obstructions, whose rectangles on M4, M5 and M6 start at y = 0 and so cover every pin
+shape on the south edge (``bcast_bucket_current[0]`` is an M5 rectangle from y = 0 to
+0.192 um). An abstract written without bloat leaves the pin free below y = 0.144 um on M5. The
+view scripts now write it that way; the top has not been rerun with it.
 
 Revision 2 trial
 ----------------

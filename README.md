@@ -31,9 +31,10 @@ Open, each in `signoff/pending` with its figure:
 - The slice's `rtl` check reports 2,773 of 3,816 register next states as different from the
   RTL, while equivalence with the synthesized netlist and gate-level simulation pass. The cause
   is not settled.
-- The top is not routed: detailed routing stops at pin access (DRT-0073) on the slices'
-  broadcast pins, so none of the top's layout, timing or deck checks run, and no flat timing of
-  the hierarchy exists.
+- The top is not routed: detailed routing stopped at pin access (DRT-0073) on the slices'
+  pins, so none of the top's layout, timing or deck checks run, and no flat timing of the
+  hierarchy exists. The slice abstract's bloated obstructions covered those pins; the views
+  are now written without bloat, and the top has not been rerun with them.
 - The top's placed setup at SS is -226.8 ps before repair. The O-advance loop (`oldest`
   through the 64-to-1 `empty` mux and back), the counters' adders and the 290 um APB request
   strobe limit it, and these call for RTL changes at the top, so RTL freeze is not declared yet.
