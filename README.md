@@ -66,10 +66,12 @@ The top-level testbench (`tb/transit_engine_tb.sv`) takes its expected results f
 reference model (`model/transit_model_pkg.sv`). It has twelve runs, 31 s in all, and the slice
 is tested where it stands through `u_slice0` to `u_slice7`. Mutants: 29 of 30 and 19 of 20 caught
 at the top, 29 of 30 and 20 of 20 at the slice. Coverage: 98.0% of lines and 97.3% of branches
-at the top, 98.5% and 97.7% at the slice. Three mutants survive and are weaknesses of the bench:
-a core reset of one cycle (below the specified two), the clock gate of the second held bucket
-write in one slice (the write data is stable long before it is taken), and an ageing write with
-an empty mask, which changes no bit. Counter saturation at 2^24 - 1 is not reached by any run.
+at the top, 98.5% and 97.7% at the slice. Surviving mutants are weaknesses of the bench: a core
+reset of one cycle (below the specified two), the clock gate of the second held bucket write in
+one slice (the write data is stable long before it is taken), an ageing write with an empty
+mask, which changes no bit, and, in the last CI run of the top, the inverted compare that makes a
+scrubber's tier write wait for a lookup of its set in one slice (no run made that lookup meet
+that write in that slice). Counter saturation at 2^24 - 1 is not reached by any run.
 
 The project's own checks: a four-state Icarus run after reset (`make check-reset-unknown`), the
 result latency (`make check-latency`, 6 cycles against the bound of 8), cell counts and SLVT share
