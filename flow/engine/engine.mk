@@ -15,7 +15,9 @@ ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ENGINE_CORES ?= 6
 
-ENGINE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# Run the flow serially. Its 2_1_floorplan.sdc has no rule of its own, so under a parallel
+# make the floorplan copy can be asked for before the floorplan step has written it.
+ENGINE_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ENGINE_ROOT)/flow/engine/config.mk \
 	WORK_HOME=$(ENGINE_WORK) \
 	NUM_CORES=$(ENGINE_CORES) \

@@ -9,7 +9,9 @@ SLICE_RESULTS := $(SLICE_WORK)/results/asap7/transit_slice/$(SLICE_VARIANT)
 # DFFHQx4 has no scan twin, and the platform's own list would replace one set in config.mk.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# Run the flow serially. Its 2_1_floorplan.sdc has no rule of its own, so under a parallel
+# make the floorplan copy can be asked for before the floorplan step has written it.
+SLICE_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(SLICE_ROOT)/flow/slice/config.mk \
 	WORK_HOME=$(SLICE_WORK) \
 	FLOW_VARIANT=$(SLICE_VARIANT) \
