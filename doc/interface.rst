@@ -349,7 +349,7 @@ publish against in-flight count events          A result decided within a few cy
                                                 publish can carry the old or the new V. Its count
                                                 event carries the same version as the result, and
                                                 its close must name that version. O cannot pass
-                                                the old V within 8 cycles of the publish, so the
+                                                the old V within 9 cycles of the publish, so the
                                                 event is counted before its version can retire.
 remap against publish                           The APB port serializes them. A remap before the
                                                 publish is stamped with the version that the

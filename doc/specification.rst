@@ -151,11 +151,12 @@ gain up to eight and lose up to four.
   ignores closes until the next core reset, and its version cannot retire early. The ring
   then stops when it reaches that version.
 
-O advances by one, at most once a cycle, when O is not V, the counter of O is 0 and at least 8
-cycles have passed since the last publish. The 8-cycle drain interval covers the longest path
-from the top's V to the counters (broadcast register, slice input register, decision and event
-register, three update stages, six edges in all), so no count event can arrive for a version
-after it has retired.
+O advances by one, at most once a cycle, when O is not V, the counter of O is 0 and at least 9
+cycles have passed since the last publish. The retire decision reads registered drained flags of
+O and O + 1, which trail the counters by two cycles. The 9-cycle drain interval covers the longest
+path from the top's V to those flags (broadcast register, slice input register, decision and
+event register, three update stages, the drained flag and its selection by O, eight edges in all),
+so no count event can arrive for a version after it has retired.
 
 The ingress pipelines are reset with ``rst_n``, so no close is owed across a core reset. A stale
 close that still arrived after the reset would set the underflow error if its counter is 0.

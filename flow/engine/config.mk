@@ -18,6 +18,7 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/transit_engine.sdc
 export ENGINE_SDC_FILE = $(PROJECT_ROOT)/constraints/transit_engine.sdc
+export ENGINE_SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/transit_engine_shift.sdc
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export SYNTH_HIERARCHICAL = 1

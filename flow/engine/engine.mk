@@ -2,7 +2,8 @@
 
 ENGINE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 ENGINE_WORK := $(ENGINE_ROOT)/build/transit_engine
-ENGINE_RESULTS := $(ENGINE_WORK)/results/asap7/transit_engine/base
+ENGINE_VARIANT ?= base
+ENGINE_RESULTS := $(ENGINE_WORK)/results/asap7/transit_engine/$(ENGINE_VARIANT)
 ENGINE_VIEWS := $(ENGINE_ROOT)/build/views
 ENGINE_SLICE_RESULTS := $(ENGINE_ROOT)/build/transit_slice/results/asap7/transit_slice/base
 
@@ -20,6 +21,7 @@ ENGINE_CORES ?= 6
 ENGINE_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ENGINE_ROOT)/flow/engine/config.mk \
 	WORK_HOME=$(ENGINE_WORK) \
+	FLOW_VARIANT=$(ENGINE_VARIANT) \
 	NUM_CORES=$(ENGINE_CORES) \
 	DONT_USE_CELLS='$(ENGINE_DONT_USE)'
 

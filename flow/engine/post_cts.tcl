@@ -163,8 +163,117 @@ for {set index 0} {$index < 8} {incr index} {
 read_sdc $::env(ENGINE_SDC_FILE)
 estimate_parasitics -placement
 
+# Keep hold buffers off the crossings
+# A pclk flop that feeds a synchronizer also feeds its own enable mux, and the 300 ps hold
+# uncertainty of pclk puts a string of hold buffers on its output net, which then lies in the
+# crossing's bounded path too. Every net from such a flop or held word to the core side is marked
+# dont_touch, so that hold buffers go on the far side of the split.
+proc crossing_nets {pin} {
+  set nets {}
+  set net [$pin getNet]
+  while {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+    lappend nets $net
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1 || [[$driver getMaster] isSequential]} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $nets
+}
+
+# Follow a held word's output through buffers and inverters
+proc held_nets {inst} {
+  set nets {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[lsearch -exact $nets $net] >= 0} {
+      continue
+    }
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$load getMaster] isSequential]} {
+        continue
+      }
+      set inputs 0
+      foreach pin [$load getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          incr inputs
+        }
+      }
+      if {$inputs == 1} {
+        foreach pin [$load getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend pending [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set protected {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set nets {}
+  if {[string match "*u_*sync/stage1*" $name]} {
+    set nets [crossing_nets [$inst findITerm D]]
+  } elseif {[string match "u_apb_frontend/held_*" $name] && [[$inst getMaster] isSequential]} {
+    set nets [held_nets $inst]
+  }
+  foreach net $nets {
+    if {[lsearch -exact $protected $net] < 0} {
+      lappend protected $net
+    }
+  }
+}
+foreach net $protected {
+  $net setDoNotTouch 1
+}
+puts "Clock tree: [llength $protected] crossing nets kept free of hold buffers"
+
 # Repair setup and hold
 repair_timing_helper
+
+# Repair hold in scan shift
+# The functional constraints hold scan_en low, so the chain links get their hold repair here, with
+# the crossing nets released so that buffers can sit at the scan inputs that need them.
+foreach net $protected {
+  $net setDoNotTouch 0
+}
+read_sdc $::env(ENGINE_SHIFT_SDC_FILE)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+foreach net $protected {
+  $net setDoNotTouch 1
+}
+read_sdc $::env(ENGINE_SDC_FILE)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 
 # Legalize the repair buffers
 detailed_placement

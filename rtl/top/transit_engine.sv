@@ -76,6 +76,7 @@ module transit_engine (
   logic             wrapped;
   logic             version_free;
   logic             oldest_empty;
+  logic             next_empty;
   logic             publish;
   logic [5:0]       count_select;
   logic [23:0]      read_count;
@@ -412,6 +413,7 @@ module transit_engine (
     .read_select     (count_select),
     .read_count      (read_count),
     .oldest_empty    (oldest_empty),
+    .next_empty      (next_empty),
     .not_live_error  (not_live_error),
     .underflow_error (underflow_error),
     .saturate_error  (saturate_error)
@@ -423,6 +425,7 @@ module transit_engine (
     .core_reset    (core_reset),
     .publish       (publish),
     .oldest_empty  (oldest_empty),
+    .next_empty    (next_empty),
     .scrub_done    (scrub_done),
     .scrub_version (scrub_version),
     .scrub_oldest  (scrub_oldest),

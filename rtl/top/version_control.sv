@@ -7,6 +7,7 @@ module version_control
   input  logic            core_reset,
   input  logic            publish,
   input  logic            oldest_empty,
+  input  logic            next_empty,
   input  logic [7:0]      scrub_done,
   input  logic [7:0][5:0] scrub_version,
   input  logic [7:0][5:0] scrub_oldest,
@@ -16,10 +17,12 @@ module version_control
   output logic            version_free
 );
 
-  localparam logic [3:0] DRAIN_CYCLES = 4'd8;
+  localparam logic [3:0] DRAIN_CYCLES = 4'd9;
 
   logic [3:0]      drain_count;
   logic            retire;
+  logic            retired_last;
+  logic            oldest_drained;
   logic [5:0]      next_version;
   logic [7:0]      stored_valid;
   logic [7:0][5:0] stored_version;
@@ -41,7 +44,9 @@ module version_control
   end
 
   // Retire the oldest version
-  assign retire = (oldest != version) & oldest_empty & (drain_count == DRAIN_CYCLES);
+  // The drained flags are two cycles behind the counters, which the ninth drain cycle covers.
+  assign oldest_drained = retired_last ? next_empty : oldest_empty;
+  assign retire = (oldest != version) & oldest_drained & (drain_count == DRAIN_CYCLES);
 
   // Advance the ring
   always_ff @(posedge clk) begin
@@ -59,6 +64,14 @@ module version_control
       if (retire) begin
         oldest <= oldest + 6'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      retired_last <= 1'b0;
+    end else begin
+      retired_last <= retire;
     end
   end
 

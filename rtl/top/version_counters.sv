@@ -14,6 +14,7 @@ module version_counters
   input  logic [5:0]      read_select,
   output logic [23:0]     read_count,
   output logic            oldest_empty,
+  output logic            next_empty,
   output logic            not_live_error,
   output logic            underflow_error,
   output logic            saturate_error
@@ -34,6 +35,7 @@ module version_counters
   logic [63:0]       empty;
   logic [7:0]        underflow_group;
   logic [7:0]        overflow_group;
+  logic [5:0]        read_select_q;
 
   // Register the count events
   // Each version is held as two one-hot halves, so the per-version decode is one gate.
@@ -175,11 +177,19 @@ module version_counters
     end
   end
 
-  assign oldest_empty = empty[oldest];
+  // Register the drained flags of O and O + 1
+  // The 64-to-1 selection by O takes a cycle of its own, so that the retire decision starts from
+  // flops. The flag of O + 1 serves in the cycle after a retire, when O has just moved.
+  always_ff @(posedge clk) begin
+    oldest_empty <= empty[oldest];
+    next_empty <= empty[oldest + 6'd1];
+  end
 
   // Read one counter
+  // The select is registered here first, because the register file sits away from the counters.
   always_ff @(posedge clk) begin
-    read_count <= count[read_select];
+    read_select_q <= read_select;
+    read_count <= count[read_select_q];
   end
 
 endmodule
