@@ -47,5 +47,19 @@ ci-checks: ci-flow
 
 place: slice-place engine-views engine-place engine-report
 
+# Both levels from a clean checkout to GDS, then every sign-off check and the own checks
+# The slice's release variant is the one that its sign-off configuration names, less the ECO suffix.
+RELEASE_SLICE_VARIANT := $(patsubst %_eco,%,$(notdir $(patsubst %/,%,$(dir $(shell awk -F'"' '$$1 ~ /^odb *= *$$/ { print $$2; exit }' signoff/transit_slice.toml)))))
+
+signoff:
+	$(MAKE) slice-finish SLICE_VARIANT=$(RELEASE_SLICE_VARIANT)
+	$(MAKE) slice-eco SLICE_VARIANT=$(RELEASE_SLICE_VARIANT)
+	$(MAKE) slice-views SLICE_VARIANT=$(RELEASE_SLICE_VARIANT)_eco SLICE_VIEWS_DEPS=
+	$(MAKE) engine-finish
+	signoff run signoff/transit_slice.toml -j 8 --out build/signoff/transit_slice
+	signoff run signoff/transit_engine.toml -j 8 --out build/signoff/transit_engine
+	$(MAKE) -k check-reset-unknown check-latency check-cells check-scan-shift flat-timing \
+		slice-check-floorplan engine-check-floorplan SLICE_VARIANT=$(RELEASE_SLICE_VARIANT)
+
 ci:
 	$(MAKE) -j 3 function-slice function-engine ci-checks

@@ -56,6 +56,11 @@ engine-place-repair: engine-place
 engine-cts:
 	$(ENGINE_ORFS) cts
 
+# Rebuild the clock tree on the current placement, so that an edit of its hooks takes effect
+.PHONY: engine-redo-cts
+engine-redo-cts:
+	$(ENGINE_ORFS) do-cts
+
 engine-route:
 	$(ENGINE_ORFS) route
 

@@ -250,10 +250,35 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Give the scan inputs on those nets a buffer of their own
+# The timer checks hold at a scan input in the functional mode too, with the 300 ps of pclk, and
+# the buffer moves that repair off the crossing net.
+set scan_taps 0
+foreach net $protected {
+  set scan_inputs {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend scan_inputs $iterm
+    }
+  }
+  foreach iterm $scan_inputs {
+    set name scan_tap_$scan_taps
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    set tap_net [odb::dbNet_create $block ${name}_net]
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tap_net
+    $iterm disconnect
+    $iterm connect $tap_net
+    $tap setLocation {*}[[$iterm getInst] getLocation]
+    $tap setPlacementStatus PLACED
+    incr scan_taps
+  }
+}
+
 foreach net $protected {
   $net setDoNotTouch 1
 }
-puts "Clock tree: [llength $protected] crossing nets kept free of hold buffers"
+puts "Clock tree: [llength $protected] crossing nets kept free of hold buffers, $scan_taps scan inputs moved behind a buffer"
 
 # Repair setup and hold
 repair_timing_helper

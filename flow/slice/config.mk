@@ -31,6 +31,8 @@ export SLICE_SDC_FILE = $(PROJECT_ROOT)/constraints/transit_slice_flow.sdc
 # this kit, and Yosys skips its generic ABC pass so that logic is mapped once, to Liberty.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# Memories are mapped before synthesis, so that every register keeps its RTL name.
+export SYNTH_CANONICALIZE_TCL = $(SLICE_FLOW_DIR)/synth_canonicalize.tcl
 
 # Floorplan
 # The flow needs a first outline, but floorplan.tcl sizes the core again after the scan
