@@ -1,6 +1,6 @@
 # Transit engine top settings
 
-PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 ENGINE_FLOW := $(PROJECT_ROOT)/flow/engine
 
 export DESIGN_NAME = transit_engine
@@ -62,6 +62,10 @@ export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/post_floorplan.tcl
 # Placement repair adds about a tenth to the band's cells, so the band is sized for the grown area.
 export ENGINE_BAND_UTILIZATION = 0.56
 export ENGINE_BAND_GROWTH = 1.10
+# After the clock tree the shadow's box overflowed globally (95% full, 37,000 of 94,000 overflow
+# gcells in it), so it is sized at 40%, and the counters at 60% keep the band at its target.
+export ENGINE_SHADOW_UTILIZATION = 0.40
+export ENGINE_COUNTER_UTILIZATION = 0.60
 # The register file sits in the core group, not beside the APB front end, because its bucket write and
 # counter read paths run between the version control, the shadow and the counters within one cycle.
 export ENGINE_SHADOW_INSTANCES = u_bucket_shadow/*
@@ -96,6 +100,7 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_global_route.tcl
 
 # Final
 # The slice's layout is the one that its sign-off configuration names, and its register files have

@@ -61,6 +61,11 @@ engine-cts:
 engine-redo-cts:
 	$(ENGINE_ORFS) do-cts
 
+# Global route alone, to be read before detailed routing starts
+.PHONY: engine-grt
+engine-grt:
+	$(ENGINE_ORFS) grt
+
 engine-route:
 	$(ENGINE_ORFS) route
 
@@ -114,3 +119,26 @@ engine-r2-trial: $(if $(filter 3_%,$(ENGINE_TRIAL_STAGE)),engine-place,engine-ct
 
 engine-clean:
 	rm -rf $(ENGINE_WORK)/logs $(ENGINE_WORK)/objects $(ENGINE_WORK)/reports $(ENGINE_WORK)/results
+
+# Timing ECO on the routed top
+# The slice's ECO script swaps threshold flavors on the last setup and hold misses, with the
+# slice views loaded. The final report and the GDS are then rebuilt in a variant of their own.
+ENGINE_ECO_VARIANT ?= $(ENGINE_VARIANT)_eco
+ENGINE_ECO_RESULTS := $(ENGINE_WORK)/results/asap7/transit_engine/$(ENGINE_ECO_VARIANT)
+ENGINE_ECO_LOGS := $(ENGINE_WORK)/logs/asap7/transit_engine/$(ENGINE_ECO_VARIANT)
+
+.PHONY: engine-eco
+engine-eco:
+	@test -f $(ENGINE_RESULTS)/6_final.odb -a -f $(ENGINE_RESULTS)/6_final.spef || \
+		{ echo "engine-eco: no routed top with parasitics under $(ENGINE_RESULTS)"; exit 1; }
+	mkdir -p $(ENGINE_ECO_RESULTS) $(ENGINE_ECO_LOGS)
+	cp -p $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc $(ENGINE_ECO_RESULTS)/
+	cp -p $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/6_1_fill.sdc
+	cp -p $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO_RESULTS)/6_final.sdc
+	cd $(ENGINE_ROOT) && ECO_DB=$(ENGINE_RESULTS)/6_final.odb ECO_SPEF=$(ENGINE_RESULTS)/6_final.spef \
+		ECO_SDC=constraints/transit_engine.sdc ECO_OUT=$(ENGINE_ECO_RESULTS)/6_1_fill.odb \
+		ECO_LIBS_SS=$(ENGINE_VIEWS)/transit_slice_SS.lib ECO_LIBS_FF=$(ENGINE_VIEWS)/transit_slice_FF.lib \
+		ECO_LABEL="Top ECO" ECO_SETUP_TARGET=3 ECO_HOLD_FLOOR=3 FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_splash -threads $(ENGINE_CORES) flow/slice/eco.tcl 2>&1 | tee $(ENGINE_ECO_LOGS)/7_eco.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_ECO_VARIANT) do-6_report do-gds

@@ -18,13 +18,31 @@ set slice_master [[ord::get_db] findMaster transit_slice]
 set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 
+# Find the column step that keeps slice pins on the top's tracks
+# Every slice pin is on M5 on the slice's own tracks, which have the top's offset, so a slice
+# origin on a multiple of both the site width and the M5 pitch puts every pin on a top track.
+# Off the tracks the router finds no access point on some pins (DRT-0073).
+proc common_multiple {a b} {
+  set x $a
+  set y $b
+  while {$y} {
+    set r [expr {$x % $y}]
+    set x $y
+    set y $r
+  }
+  return [expr {$a / $x * $b}]
+}
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_pitch [lindex [$m5_grid getGridPatternX 0] 2]
+set column_step [expr {[common_multiple [$site getWidth] $m5_pitch] / double($dbu)}]
+
 # Derive the slice grid
-# Pitches are rounded down to whole sites and rows, so a channel never exceeds its nominal width.
+# Pitches are rounded down to whole steps and rows, so a channel never exceeds its nominal width.
 set channel $::env(ENGINE_CHANNEL)
-set column_pitch [expr {floor(($slice_width + $channel) / $site_width) * $site_width}]
+set column_pitch [expr {floor(($slice_width + $channel) / $column_step) * $column_step}]
 set row_pitch [expr {floor(($slice_height + $channel) / $row_height) * $row_height}]
 set strip_top [expr {ceil($::env(ENGINE_STRIP_HEIGHT) / $row_height) * $row_height}]
-set west_edge [expr {floor(($die_width - 3 * $column_pitch - $slice_width) / 2 / $site_width) * $site_width}]
+set west_edge [expr {floor(($die_width - 3 * $column_pitch - $slice_width) / 2 / $column_step) * $column_step}]
 if {$strip_top + $row_pitch + $slice_height > $die_height || $west_edge < 0} {
   utl::error FLW 920 "The slices do not fit the die [$die dx] x [$die dy]"
 }

@@ -51,17 +51,19 @@ proc delay_input {inst count prefix} {
   }
 }
 
-# Measure each column's slice registers against the register mean at the slow corner
-proc column_offsets {insertion} {
+# Measure each slice's registers against the register mean
+# The offset is the mean of the slow and fast corners, because the slices' inner trees and the
+# top's tree scale apart between corners and one balance has to serve both.
+proc slice_offsets {insertion} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure clk] clock_name latencies means
   set offsets {}
-  for {set column 0} {$column < 4} {incr column} {
+  for {set index 0} {$index < 8} {incr index} {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins u_slice$index/clk] vertices] 0] rise]
     set sum 0.0
-    foreach index [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
-      set arrival [::clock_arrival::at_vertex [lindex [[get_pins u_slice$index/clk] vertices] 0] rise]
-      set sum [expr {$sum + [dict get $arrival clk slow] * 1e12 + [dict get $insertion slow] \
-        - [dict get $means slow] * 1e12}]
+    foreach corner {slow fast} {
+      set sum [expr {$sum + [dict get $arrival clk $corner] * 1e12 + [dict get $insertion $corner] \
+        - [dict get $means $corner] * 1e12}]
     }
     lappend offsets [expr {$sum / 2}]
   }
@@ -69,8 +71,9 @@ proc column_offsets {insertion} {
 }
 
 # Hang the slices on a branch of their own
-# A root buffer beside the clock pin feeds one buffer per column under the south slice's clock pin,
-# which drives both slices of the column. A run of more than 100 um gets a repeater halfway.
+# A root buffer beside the clock pin feeds one buffer per column under the south slice, and that
+# feeds a leaf buffer beside each slice's clock pin. A run of more than 100 um gets a repeater
+# halfway.
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set port_net [[$block findBTerm clk] getNet]
@@ -83,10 +86,9 @@ foreach iterm [$port_net getITerms] {
 set pin_box [[$block findBTerm clk] getBBox]
 set root_x [$pin_box xMin]
 set slice_net [clock_buffer BUFx16f_ASAP7_75t_R clkbuf_slice_root $port_net $root_x $row_height]
-set column_buffers {}
+set leaf_buffers {}
 for {set column 0} {$column < 4} {incr column} {
   set south [$block findInst u_slice[expr {2 * $column}]]
-  set north [$block findInst u_slice[expr {2 * $column + 1}]]
   set clock_x [[[$south findITerm clk] getBBox] xMin]
   set y [expr {[[$south getBBox] yMin] - 4 * $row_height}]
   set feed $slice_net
@@ -95,53 +97,59 @@ for {set column 0} {$column < 4} {incr column} {
       [expr {($clock_x + $root_x) / 2}] $y]
   }
   set column_net [clock_buffer BUFx12f_ASAP7_75t_R clkbuf_slice_column$column $feed $clock_x $y]
-  [$south findITerm clk] connect $column_net
-  [$north findITerm clk] connect $column_net
-  lappend column_buffers [$block findInst clkbuf_slice_column$column]
+  foreach index [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
+    set slice [$block findInst u_slice$index]
+    set clock_pin [$slice findITerm clk]
+    set pin_y [[$clock_pin getBBox] yMin]
+    set slice_box [$slice getBBox]
+    if {$pin_y - [$slice_box yMin] < [$slice_box yMax] - $pin_y} {
+      set leaf_y [expr {[$slice_box yMin] - 2 * $row_height}]
+    } else {
+      set leaf_y [expr {[$slice_box yMax] + $row_height}]
+    }
+    set leaf_net [clock_buffer BUFx12f_ASAP7_75t_R clkbuf_slice_leaf$index $column_net \
+      [[$clock_pin getBBox] xMin] $leaf_y]
+    $clock_pin connect $leaf_net
+    lappend leaf_buffers [$block findInst clkbuf_slice_leaf$index]
+  }
 }
-set offsets [column_offsets $insertion]
-puts "Clock tree: slice columns [lmap offset $offsets {format %+.1f $offset}] ps from the register mean"
+set offsets [slice_offsets $insertion]
+puts "Clock tree: slices [lmap offset $offsets {format %+.1f $offset}] ps from the register mean"
 
-# Delay the register tree while a column is late
-# The register tree moves behind a buffer of its own, one delay buffer is measured in front of it,
-# and the rest are added by that step.
-set latest [tcl::mathfunc::max {*}$offsets]
-if {$latest > 15.0} {
+# Delay the register tree while a slice is late
+# The register tree moves behind a buffer of its own, and delay buffers go in front of it one at
+# a time until the latest slice is within 10 ps.
+if {[tcl::mathfunc::max {*}$offsets] > 10.0} {
   set register_net [clock_buffer BUFx16f_ASAP7_75t_R clkbuf_register_root $port_net $root_x [expr {2 * $row_height}]]
   foreach iterm $tree_loads {
     $iterm disconnect
     $iterm connect $register_net
   }
   set register_root [$block findInst clkbuf_register_root]
-  set offsets [column_offsets $insertion]
-  set latest [tcl::mathfunc::max {*}$offsets]
-  delay_input $register_root 1 clkbuf_register_delay
-  set measured [column_offsets $insertion]
-  set step [expr {$latest - [tcl::mathfunc::max {*}$measured]}]
-  if {$step > 1.0 && [tcl::mathfunc::max {*}$measured] > 10.0} {
-    delay_input $register_root [expr {int(([tcl::mathfunc::max {*}$measured] - 5.0) / $step + 0.5)}] clkbuf_register_delay
+  set offsets [slice_offsets $insertion]
+  for {set step 0} {$step < 40 && [tcl::mathfunc::max {*}$offsets] > 10.0} {incr step} {
+    delay_input $register_root 1 clkbuf_register_delay
+    set offsets [slice_offsets $insertion]
   }
-  set offsets [column_offsets $insertion]
-  puts "Clock tree: after the register delay, slice columns [lmap offset $offsets {format %+.1f $offset}] ps"
+  puts "Clock tree: after $step register delay buffers, slices [lmap offset $offsets {format %+.1f $offset}] ps"
 }
 
-# Delay each early column
-set early 0
-foreach inst $column_buffers offset $offsets {
-  if {$offset < -15.0} {
-    delay_input $inst 1 clkbuf_slice_delay
-    incr early
-  }
-}
-if {$early} {
-  set measured [column_offsets $insertion]
-  foreach inst $column_buffers offset $offsets after $measured {
-    set step [expr {$after - $offset}]
-    if {$offset < -15.0 && $step > 1.0 && $after < -10.0} {
-      delay_input $inst [expr {int((-$after - 5.0) / $step + 0.5)}] clkbuf_slice_delay
+# Delay each early slice
+# Each round adds one delay buffer in front of every leaf that is still more than 10 ps early.
+for {set step 0} {$step < 40} {incr step} {
+  set early 0
+  foreach inst $leaf_buffers offset $offsets {
+    if {$offset < -10.0} {
+      delay_input $inst 1 clkbuf_slice_delay
+      incr early
     }
   }
+  if {$early == 0} {
+    break
+  }
+  set offsets [slice_offsets $insertion]
 }
+puts "Clock tree: after $step rounds of slice delay buffers, slices [lmap offset $offsets {format %+.1f $offset}] ps"
 
 # Report the slice clock balance
 estimate_parasitics -placement
@@ -158,6 +166,10 @@ for {set index 0} {$index < 8} {incr index} {
   }
   puts "Clock tree: u_slice$index [join $report {; }]"
 }
+
+# Order the top's scan chains by clock leaf
+source $::env(PROJECT_ROOT)/flow/common/scan_order.tcl
+order_scan_chains $block
 
 # Read the constraints again for the final tree
 read_sdc $::env(ENGINE_SDC_FILE)
@@ -279,6 +291,13 @@ foreach net $protected {
   $net setDoNotTouch 1
 }
 puts "Clock tree: [llength $protected] crossing nets kept free of hold buffers, $scan_taps scan inputs moved behind a buffer"
+estimate_parasitics -placement
+
+# Free the delay cells for hold repair
+# The platform's list bars every xp cell and with them the HB delay cells, so hold repair strung
+# BUFx2 cells instead, about ten on every path that needs the 300 ps of pclk.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 
 # Repair setup and hold
 repair_timing_helper
@@ -295,6 +314,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 foreach net $protected {
   $net setDoNotTouch 1
 }
+set_dont_use $delay_cells
 read_sdc $::env(ENGINE_SDC_FILE)
 estimate_parasitics -placement
 report_worst_slack -max

@@ -78,10 +78,14 @@ set counter_insts [band_instances $::env(ENGINE_COUNTER_INSTANCES)]
 if {![llength $west_insts] || ![llength $shadow_insts] || ![llength $core_insts] || ![llength $counter_insts]} {
   utl::error FLW 930 "A band group matches no instance"
 }
+# The shadow's 256-to-1 lookup mux and its row decode need more wiring than their cells show,
+# and the counters' adders less, so the two take utilizations of their own around the band's.
+set shadow_utilization [expr {$::env(ENGINE_SHADOW_UTILIZATION) / $::env(ENGINE_BAND_GROWTH)}]
+set counter_utilization [expr {$::env(ENGINE_COUNTER_UTILIZATION) / $::env(ENGINE_BAND_GROWTH)}]
 set west_width [band_width $west_insts $utilization $strip_top $site_width]
-set shadow_width [band_width $shadow_insts $utilization $strip_top $site_width]
+set shadow_width [band_width $shadow_insts $shadow_utilization $strip_top $site_width]
 set core_width [band_width $core_insts $utilization $strip_top $site_width]
-set counter_width [band_width $counter_insts $utilization $strip_top $site_width]
+set counter_width [band_width $counter_insts $counter_utilization $strip_top $site_width]
 set die_centre [expr {round(([$die xMin] + [$die xMax]) / 2.0 / $dbu / $site_width) * $site_width}]
 set core_low [expr {round(($die_centre - $core_width / 2) / $site_width) * $site_width}]
 set core_high [expr {$core_low + $core_width}]

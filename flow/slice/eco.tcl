@@ -3,6 +3,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set setup_target $::env(ECO_SETUP_TARGET)
 set hold_floor $::env(ECO_HOLD_FLOOR)
+set ::eco_label [expr {[info exists ::env(ECO_LABEL)] ? $::env(ECO_LABEL) : "Slice ECO"}]
 
 # Read the slow and fast corners
 define_corners slow fast
@@ -15,6 +16,11 @@ foreach {corner suffix} {slow SS fast FF} {
     }
   }
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+  if {[info exists ::env(ECO_LIBS_$suffix)]} {
+    foreach lib $::env(ECO_LIBS_$suffix) {
+      read_liberty -corner $corner $lib
+    }
+  }
 }
 
 # Read the routed slice and its parasitics
@@ -24,7 +30,7 @@ read_spef -corner fast $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-puts "Slice ECO: [file tail $::env(ECO_DB)], setup target $setup_target ps, hold floor $hold_floor ps"
+puts "$::eco_label: [file tail $::env(ECO_DB)], setup target $setup_target ps, hold floor $hold_floor ps"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -86,7 +92,7 @@ for { set round 0 } { $round < 40 && [setup_slack] < $setup_target } { incr roun
     }
     lappend swaps [list [get_full_name $inst] $cell $faster]
     set improved 1
-    puts "Slice ECO: [get_full_name $inst] $cell to $faster, setup [format %.1f [setup_slack]] ps,\
+    puts "$::eco_label: [get_full_name $inst] $cell to $faster, setup [format %.1f [setup_slack]] ps,\
       hold [format %.1f [hold_slack]] ps"
     break
   }
@@ -110,7 +116,7 @@ for { set round 0 } { $round < 40 && [hold_slack] < $hold_floor } { incr round }
     }
     lappend swaps [list [get_full_name $inst] $cell $slower]
     set improved 1
-    puts "Slice ECO: [get_full_name $inst] $cell to $slower, setup [format %.1f [setup_slack]] ps,\
+    puts "$::eco_label: [get_full_name $inst] $cell to $slower, setup [format %.1f [setup_slack]] ps,\
       hold [format %.1f [hold_slack]] ps"
     break
   }
@@ -120,7 +126,7 @@ for { set round 0 } { $round < 40 && [hold_slack] < $hold_floor } { incr round }
 }
 
 # Report the result
-puts "Slice ECO: [llength $swaps] cells swapped, worst setup [format %.1f [setup_slack]] ps at\
+puts "$::eco_label: [llength $swaps] cells swapped, worst setup [format %.1f [setup_slack]] ps at\
   the slow corner, worst hold [format %.1f [hold_slack]] ps at the fast corner"
 if { [setup_slack] < 0 || [hold_slack] < 0 } {
   utl::error FLW 931 "the swaps left a timing miss that needs placement and routing"
@@ -128,4 +134,4 @@ if { [setup_slack] < 0 || [hold_slack] < 0 } {
 
 # Write the patched database for the final report
 write_db $::env(ECO_OUT)
-puts "Slice ECO: wrote $::env(ECO_OUT)"
+puts "$::eco_label: wrote $::env(ECO_OUT)"
