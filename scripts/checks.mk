@@ -61,5 +61,14 @@ check-own-fails:
 	CELLS_ENGINE_DB=$(CHECKS_WORK)/cells/absent.odb $(CHECKS_OPENROAD) scripts/check_cells.tcl \
 		> $(CHECKS_WORK)/fault_cells_missing.log 2>&1; \
 	expect_failure check-cells $$? $(CHECKS_WORK)/fault_cells_missing.log "^FAIL transit_engine database .* does not exist"; \
+	echo "check-own-fails: scan chain order with a functional input moved"; \
+	if [ -n "$(CHECKS_FAULT_SOURCE)" ]; then \
+		SCAN_ORDER_DB=$(CHECKS_FAULT_SOURCE) SCAN_ORDER_FAULT=tests/cases/scan_order_moved_input.tcl \
+			$(CHECKS_OPENROAD) tests/scan_order_fault.tcl > $(CHECKS_WORK)/fault_scan_order.log 2>&1; \
+		expect_failure scan-order $$? $(CHECKS_WORK)/fault_scan_order.log "FLW-0925\] the chain order moved 1 functional"; \
+	else \
+		echo "check-own-fails: no slice database to plant the scan order fault in"; \
+		missed=$$((missed + 1)); \
+	fi; \
 	if [ $$missed -ne 0 ]; then echo "check-own-fails: FAIL, $$missed faults not caught"; exit 1; fi; \
 	echo "check-own-fails: PASS, every check failed on its fault"

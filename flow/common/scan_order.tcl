@@ -61,11 +61,51 @@ proc remove_unloaded_buffers { net } {
   }
 }
 
+# Find the input of the farthest buffer on the scan output's own path
+proc chain_tail { block port_name } {
+  set bterm [$block findBTerm $port_name]
+  if { $bterm == "NULL" } {
+    return {}
+  }
+  set net [$bterm getNet]
+  set tail {}
+  for { set depth 0 } { $depth < 16 && $net != "NULL" } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { [is_register $inst] || ![string match "BUF*" [[$inst getMaster] getName]] } {
+      break
+    }
+    set tail [$inst findITerm A]
+    set net [$tail getNet]
+    if { [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0 } {
+      break
+    }
+  }
+  return $tail
+}
+
+# Record the net on every input pin other than the scan inputs
+proc input_connections { block } {
+  set connections {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" && [$iterm getNet] != "NULL" } {
+        dict set connections "[$inst getName] [[$iterm getMTerm] getName]" [[$iterm getNet] getName]
+      }
+    }
+  }
+  return $connections
+}
+
 # Order each scan chain by clock leaf
 # The chains were stitched by location before the tree existed, so neighbours often sat on
 # different leaves and the shift paths took most of the hold buffers. Each chain keeps its flops
 # and its ends, and the flops of one leaf become neighbours, in their old order.
 proc order_scan_chains { block } {
+  set before [input_connections $block]
   set successor {}
   set chain_heads {}
   foreach inst [$block getInsts] {
@@ -113,32 +153,13 @@ proc order_scan_chains { block } {
     set new_order [concat [lreplace $new_order $end $end] [list [lindex $new_order $end]]]
 
     # Find the chain's ends
+    # The tail is the input of the farthest buffer that feeds only the scan output. Repair may
+    # have put repeaters on the old last flop's output that also drive functional loads, and
+    # those must stay where they are.
     set head_net [[$head findITerm SI] getNet]
-    set old_last [[lindex $order end] findITerm QN]
-    set tail {}
-    foreach iterm [[$old_last getNet] getITerms] {
-      set load [$iterm getInst]
-      if { [$iterm isInputSignal] && ![is_register $load] && [string match "BUF*" [[$load getMaster] getName]] } {
-        set net [output_net $load]
-        for { set depth 0 } { $depth < 16 && $net != "NULL" } { incr depth } {
-          if { [llength [$net getBTerms]] > 0 } {
-            if { [string match "scan_out*" [[lindex [$net getBTerms] 0] getName]] } {
-              set tail $iterm
-            }
-            break
-          }
-          set next NULL
-          foreach other [$net getITerms] {
-            if { [$other isInputSignal] && [string match "BUF*" [[[$other getInst] getMaster] getName]] } {
-              set next [output_net [$other getInst]]
-            }
-          }
-          set net $next
-        }
-      }
-    }
+    set tail [chain_tail $block [string map {scan_in scan_out} $port]]
     if { $tail == {} } {
-      utl::error FLW 923 "the chain from $port has no path to a scan output"
+      utl::error FLW 923 "the chain from $port has no buffer in front of its scan output"
     }
 
     # Restitch the scan inputs and move the tail
@@ -165,6 +186,7 @@ proc order_scan_chains { block } {
       set previous_net [[$inst findITerm QN] getNet]
     }
     if { [$tail getNet] != $previous_net } {
+      lappend stale [[$tail getNet] getName]
       $tail disconnect
       $tail connect $previous_net
     }
@@ -177,4 +199,28 @@ proc order_scan_chains { block } {
     puts "Scan chains: $port has [llength $new_order] flops, leaf changes $changes_before before and\
       $changes_after after, last [[lindex $new_order end] getName]"
   }
+
+  # Plant a fault when the check itself is tested
+  if { [info exists ::env(SCAN_ORDER_FAULT)] } {
+    source $::env(SCAN_ORDER_FAULT)
+  }
+
+  # Check that only scan inputs and the chain tails moved
+  set tails {}
+  dict for {port head} $chain_heads {
+    set tail [chain_tail $block [string map {scan_in scan_out} $port]]
+    lappend tails "[[$tail getInst] getName] [[$tail getMTerm] getName]"
+  }
+  set after [input_connections $block]
+  set changed 0
+  dict for {pin net} $before {
+    if { [dict exists $after $pin] && [dict get $after $pin] ne $net && [lsearch -exact $tails $pin] < 0 } {
+      puts "Scan chains: $pin moved from $net to [dict get $after $pin]"
+      incr changed
+    }
+  }
+  if { $changed } {
+    utl::error FLW 925 "the chain order moved $changed functional input pins"
+  }
+  puts "Scan chains: no functional input moved"
 }
