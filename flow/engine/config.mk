@@ -63,9 +63,9 @@ export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/post_floorplan.tcl
 export ENGINE_BAND_UTILIZATION = 0.56
 export ENGINE_BAND_GROWTH = 1.10
 # After the clock tree the shadow's box overflowed globally (95% full, 37,000 of 94,000 overflow
-# gcells in it), so it is sized at 40%, and the counters at 60% keep the band at its target.
-export ENGINE_SHADOW_UTILIZATION = 0.40
-export ENGINE_COUNTER_UTILIZATION = 0.60
+# gcells in it), so it is sized at 45%, and the counters at 64% keep the band near its target.
+export ENGINE_SHADOW_UTILIZATION = 0.45
+export ENGINE_COUNTER_UTILIZATION = 0.64
 # The register file sits in the core group, not beside the APB front end, because its bucket write and
 # counter read paths run between the version control, the shadow and the counters within one cycle.
 export ENGINE_SHADOW_INSTANCES = u_bucket_shadow/*
@@ -87,12 +87,16 @@ export PRE_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/band_release.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 100}
 
 # Clock tree
+# Only the two root nets get a tree. Behind each of the shadow's 256 row gates the builder put three
+# buffers for seven flops, which made two fifths of the shadow's cell area and its global-route
+# overflow, so each gate drives its row directly.
 # The tree builder covers the top's own registers. post_cts.tcl gives the slices a branch of their own,
 # balanced against the internal tree that each slice view gives, and repairs once the port budgets
 # count from the built tree.
 export PRE_CTS_TCL = $(ENGINE_FLOW)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -clk_nets {clk pclk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -63,9 +63,11 @@ proc fence_group {name insts spans y_high} {
 # over the full strip height.
 # The core group (result registers, version control, register file, close port, reset and broadcast
 # registers) sits at the die centre beside the clock root, so that every run from a result register to
-# its pin stays short in both pin plans. The shadow lies west of it and the counters east, each in one
-# box of its own, because global placement holds a group to the bounding box of its region and a group
-# split around the core filled the core's box as well.
+# its pin stays short in both pin plans. The counters lie east of it in one box, because global
+# placement holds a group to the bounding box of its region and a group split around the core filled
+# the core's box as well. The shadow sits at the west end beside the APB front end. Beside the core
+# its 256-to-1 read mux met the buses between the west slices and the core and overflowed globally,
+# while it reaches the core over about forty nets.
 set utilization [expr {$::env(ENGINE_BAND_UTILIZATION) / $::env(ENGINE_BAND_GROWTH)}]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 proc band_width {insts utilization height site_width} {
@@ -90,7 +92,7 @@ set die_centre [expr {round(([$die xMin] + [$die xMax]) / 2.0 / $dbu / $site_wid
 set core_low [expr {round(($die_centre - $core_width / 2) / $site_width) * $site_width}]
 set core_high [expr {$core_low + $core_width}]
 fence_group west_band $west_insts [list 0 $west_width] $strip_top
-fence_group shadow_band $shadow_insts [list [expr {$core_low - $shadow_width}] $core_low] $strip_top
+fence_group shadow_band $shadow_insts [list $west_width [expr {$west_width + $shadow_width}]] $strip_top
 fence_group core_band $core_insts [list $core_low $core_high] $strip_top
 fence_group counter_band $counter_insts [list $core_high [expr {$core_high + $counter_width}]] $strip_top
 

@@ -71,8 +71,13 @@ module bucket_shadow
   end
 
   // Judge the entry read
+  // The lookup result is registered, because the shadow sits at the west end of the strip, away
+  // from the register file, which samples it only after its access wait.
   assign read_newer = newer(read_stamp_q, version, oldest);
-  assign lookup_transition = read_differs_q & read_newer;
+
+  always_ff @(posedge clk) begin
+    lookup_transition <= read_differs_q & read_newer;
+  end
 
   // Age an entry whose stamp has retired
   // A clear is dropped when a write reaches the entry after its read or in the same cycle,
