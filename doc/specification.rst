@@ -439,15 +439,19 @@ Top
 ---
 
 The top is 591.84 x 206.82 um (2.86:1) and holds two rows of four slices, all in R0 so that their ports
-face south, with 12 um channels between columns and between rows. Column c holds pipeline 2c in
-the south row and pipeline 2c + 1 in the north row. A 40.5 um strip along the south edge holds
-the top's own logic in bands placed at 56%. The counters, the bucket shadow, the broadcast
-registers, the capture registers for the slices' outputs and the 264 result registers form one
-group at the centre beside the clock root. The register file joins that group, because its
-bucket writes and counter reads reach the shadow, the version control and the counters in one
-cycle. The APB front end sits at the west end beside its pins, so the handshake's held words
-cross about 290 um to the register file. The rest of the strip is kept for pin escapes and for
-the second revision's result bundle.
+face south. The slice origins lie on a 0.432 um step, the common multiple of the site width and
+the M5 track pitch, so that every slice pin is on a top M5 track. That leaves 11.772 um channels
+between columns and 11.88 um between rows. Column c holds pipeline 2c in the south row and
+pipeline 2c + 1 in the north row. A 40.5 um strip along the south edge holds the top's own logic
+in bands. The broadcast registers, the capture registers for the slices' outputs, the 264 result
+registers, the version control, the close port and the register file form one group at the
+centre beside the clock root, and the counters lie east of it. The bucket shadow sits at the west
+end beside the APB front end, away from the buses between the west slices and the centre, because
+its 256-to-1 read mux needs wiring of its own. It reaches the register file over about forty
+nets, and its lookup result is registered. The shadow's box is placed at 45%, the counters' at
+64% and the rest at 56%. The handshake's held words cross about 290 um from the front end to the
+register file. The rest of the strip is kept for pin escapes and for the second revision's
+result bundle.
 
 From west to east the south edge carries pipelines 0 to 3, then ``clk``, ``rst_n`` and the close
 port, then pipelines 4 to 7. Each pipeline's pins are ``reqN_valid``, ``reqN_data``,
@@ -462,9 +466,12 @@ the rows and down the channel at the centre of the top. Horizontal top routing e
 the strip and the channels. Top signals use M1 to M7. Power comes down from M9 (vertical) and M8
 (horizontal) straps, which are the top's supply pins, through M7 straps to the slices' M6 pins.
 
-The top's clock tree feeds the eight slice ``clk`` pins from the centre of the strip and
-balances them against the slices' insertion delay read from their timing views. The top's own
-registers hang on the same tree.
+The top's clock tree is built on the ``clk`` and ``pclk`` roots only, so each of the shadow's 256
+row gates drives its seven flops directly. The eight slice ``clk`` pins hang on a branch of their
+own, with a leaf buffer beside each pin, balanced against the slices' insertion delay read from
+their timing views at the mean of the slow and fast corners. The top's wires stay off the slices
+on M1 to M6, except in a 0.5 um margin at the pin edge, so that the top neither depends on nor
+couples into a slice's own routing.
 
 Second revision
 ---------------

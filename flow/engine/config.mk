@@ -105,6 +105,10 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_global_route.tcl
+# The repair after global routing stops in the router's incremental update with a wrapped edge
+# usage (GRT-0229, usage 65535 at gcell 537,3), with or without the clock rules. It is skipped,
+# since the tree's repair left setup and hold met, and the last misses go to the ECO stage.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final
 # The slice's layout is the one that its sign-off configuration names, and its register files have

@@ -25,3 +25,15 @@ if {$blocked != 8} {
   utl::error FLW 971 "found $blocked slices to block over, expected 8"
 }
 puts "Global route: M1 to M6 blocked over $blocked slices"
+
+# Take the clock nets' non-default rules off
+# With them, the router dropped some rules to clear congestion, and the incremental route of the
+# repair that follows then stopped with a wrapped edge usage (GRT-0229, usage 65535).
+set released 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "Global route: non-default rules taken off $released nets"
