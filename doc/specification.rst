@@ -438,9 +438,9 @@ register tree. RVT is the primary threshold, and LVT and SLVT are used for repai
 Top
 ---
 
-The top is 591.84 x 206.82 um (2.86:1) and holds two rows of four slices, all in R0 so that their ports
+The top is 591.624 x 206.82 um (2.86:1) and holds two rows of four slices, all in R0 so that their ports
 face south. The slice origins lie on a 0.432 um step, the common multiple of the site width and
-the M5 track pitch, so that every slice pin is on a top M5 track. That leaves 11.772 um channels
+the M5 track pitch, so that every slice pin is on a top M5 track. That leaves 11.826 um channels
 between columns and 11.88 um between rows. Column c holds pipeline 2c in the south row and
 pipeline 2c + 1 in the north row. A 40.5 um strip along the south edge holds the top's own logic
 in bands. The broadcast registers, the capture registers for the slices' outputs, the 264 result
@@ -534,8 +534,8 @@ As built, the top's own logic is 29,085 cells after synthesis and 4,838 um2 afte
 and the worst vertical cut of the strip carries about 1,500 nets, counting the band's own
 wiring. At 56% the band needs about 8,640 um2, and at about 45 horizontal tracks a um on M2, M4
 and M6 the cut needs 33 um of strip. The strip is therefore 40.5 um (150 rows), which puts that
-cut at about 81% of its tracks. With the slice outline of 135.97 x 75.87 um the die is
-591.84 x 206.82 um (2.86:1): four columns at a pitch of 147.96 um, rows at a pitch of 87.75 um,
+cut at about 81% of its tracks. With the slice outline of 135.918 x 75.87 um the die is
+591.624 x 206.82 um (2.86:1): four columns at a pitch of 147.744 um (a whole number of 0.432 um steps), rows at a pitch of 87.75 um,
 and a north margin of 2.7 um, because the north edge carries only the scan pins. A 24 um strip
 overflowed at global routing by about 148,000 edges (top placement 1).
 

@@ -6,6 +6,8 @@ corner (setup) and the fast corner (hold), overflow is the global router's total
 the router's markers after detailed routing, and area is the placed cell area without macros.
 The top's first placement is given after the flow's repair, its second before it, with ideal
 clocks, so that hold figure is the ``pclk`` domain's 300 ps uncertainty before any hold buffer.
+Slice route 3 is not used, because the chain reorder changed its hash logic. Top route 1 gives
+slack after the clock tree, since its routed timing was not extracted.
 
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
 Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
@@ -15,4 +17,7 @@ slice_route_1         slice    05d6f71        GDS         -0.79    -0.89     +4.
 engine_place_1        top      c37e3d8        placement   -93.8    -970      +0.4      147,907    --     5,305
 slice_route_2         slice    807501a        GDS, ECO    +3.93    0         +8.9      0          0      3,572
 engine_place_2        top      4a58762        placement   -226.8   -3,855    -270      0          --     4,838
+slice_route_3         slice    53f3e06        GDS, ECO    +4.4     0         +3.9      0          0      3,630
+slice_route_4         slice    4bd30af        GDS, ECO    +4.18    0         +7.9      0          0      3,630
+engine_route_1        top      a4d9482        route       +1.21    0         +10.03    0          1      --
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

@@ -9,7 +9,7 @@ they could have been counted has drained. A slice holds its buckets, a four-way 
 a two-way spill tier in seven 128x64 SRAM macros, and a 32-entry pending-insert queue. The top
 counts live connections per version, retires drained versions and holds the APB registers.
 
-![Routed slice](runs/images/slice_route_2.png)
+![Routed slice](runs/images/slice_route_4.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the review findings with their fixes in `doc/design_review.rst`.
@@ -17,29 +17,28 @@ The runs that decided something are recorded in `runs/`.
 
 ## Status
 
-The engine is not signed off. Figures below are from commit 4a58762 and the runs named.
+The engine is not signed off. Figures below are from commit a4d9482 and the runs named.
+
+RTL freeze is declared at commit f730f68. The die outlines are `transit_slice` 135.918 x 75.87 um
+and `transit_engine` 591.624 x 206.82 um. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Closed: specification, interface and review table; reference model, RTL of both levels at full
 size, testbench (twelve runs, all passing) with mutants and coverage over the bars; the slice
-routed to GDS and ECO'd, where a whole `signoff run` passes 27 checks and fails only `rtl`
-(slice route 2);
-the top placed with no global-route overflow and its clock tree built (top placement 2); the
-own checks (reset X, latency, cells and SLVT, floorplans, scan shift, flat timing of the slice).
+routed to GDS, ECO'd and signed off, where a whole `signoff run` ends in SIGNOFF PASS (slice
+route 4); the own checks (reset X, latency, cells and SLVT, floorplans, scan shift, flat timing
+of the slice, scan order), each seen to fail on a planted fault.
 
 Open, each in `signoff/pending` with its figure:
 
-- The slice's `rtl` check reports 2,773 of 3,816 register next states as different from the
-  RTL, while equivalence with the synthesized netlist and gate-level simulation pass. The cause
-  is not settled.
-- The top is not routed: detailed routing stopped at pin access (DRT-0073) on the slices'
-  pins, so none of the top's layout, timing or deck checks run, and no flat timing of the
-  hierarchy exists. The slice abstract's bloated obstructions covered those pins; the views
-  are now written without bloat, and the top has not been rerun with them.
-- The top's placed setup at SS is -226.8 ps before repair. The O-advance loop (`oldest`
-  through the 64-to-1 `empty` mux and back), the counters' adders and the 290 um APB request
-  strobe limit it, and these call for RTL changes at the top, so RTL freeze is not declared yet.
-  The die outlines are `transit_slice` 135.972 x 75.87 um and `transit_engine` 591.84 x 206.82 um.
-- The top's own logic is 32,045 placed cells against 17,000 planned.
+- The top is detail-routed with one violation left (top route 1), but fill, GDS, extraction and
+  the final report were not run, so no `signoff run` of the top exists in either mode, and
+  neither flat timing of the hierarchy nor the scan shift on the routed top netlist has run.
+  After the clock tree, setup at SS is +1.21 ps and hold at FF +10.03 ps.
+- The repair after global routing is skipped, because the router's incremental update stops
+  with GRT-0229 (a wrapped edge usage).
+- The top's own logic is 35,036 cells after the tree against 17,000 planned.
+- `make signoff` is written but has not been run end to end from a clean checkout.
 - The revision 2 trial (DR-9, DR-10) shows the north-row request and the result paths over
   budget at placement; the revision 2 ECO is not started.
 
@@ -47,16 +46,16 @@ Open, each in `signoff/pending` with its figure:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | setup +3.93 ps, hold +8.9 ps (FF), all modes and corners | slice route 2, `signoff run` |
-| Core clock, top | 1.0 GHz at SS | -226.8 ps placed, before repair; not routed | top placement 2 |
+| Core clock, slice | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | setup +4.18 ps, hold +7.9 ps (FF), all modes and corners | slice route 4, `signoff run` |
+| Core clock, top | 1.0 GHz at SS | setup +1.21 ps, hold +10.03 ps after the tree; routed, not extracted | top route 1 |
 | APB clock | 100 MHz, asynchronous | crossings bounded (1.0 ns strobes, 1.5 ns held words); -32 ps on the request strobe after the tree | top placement 2 |
 | Result latency | at most 8 cycles | 6 cycles on every pipeline | `make check-latency` |
 | Lookups per cycle | 1.0 | 1.000 | bench `+test=workload` |
-| Slice outline | about 1.8:1, 52% starting utilization, M1 to M6 | 135.97 x 75.87 um, 1.815:1, 52.4%, signals M2 to M6 | slice placement 1 |
-| Top outline | about 3:1, own logic at 56%, channels at most 12 um, M1 to M7 | 591.84 x 206.82 um, 2.86:1, band 53.3%, channels 11.99 and 11.88 um | top placement 2 |
-| Static IR drop | 2% a rail, 1.0% in the slice | slice 0.29% VDD, 0.31% VSS (estimate: typical-only SRAM view); top not run | slice route 2 |
-| SLVT share | at most 35% a level | slice 8.3% placed; top 26.6% | `make check-cells`, top placement 1 |
-| Cells | 24,000 a slice, 17,000 top, 209,000 in all | 20,665 placed a slice (23,268 routed), 32,045 top, 218,189 in all with routed slices | slice placement 1, slice route 2, top placement 2 |
+| Slice outline | about 1.8:1, 52% starting utilization, M1 to M6 | 135.918 x 75.87 um, 1.79:1, signals M2 to M6 | slice route 4 |
+| Top outline | about 3:1, own logic at 56%, channels at most 12 um, M1 to M7 | 591.624 x 206.82 um, 2.86:1, band 53.7%, channels 11.826 and 11.88 um | top route 1 |
+| Static IR drop | 2% a rail, 1.0% in the slice | slice 0.28% (estimate: typical-only SRAM view); top not run | slice route 4 |
+| SLVT share | at most 35% a level | slice 6.6%, top 25.8% after the tree | `make check-cells`, slice route 4, top route 1 |
+| Cells | 24,000 a slice, 17,000 top, 209,000 in all | 23,331 a routed slice, 35,036 top after the tree, 221,684 in all | `make check-cells`, slice route 4, top route 1 |
 | Queue depth | 16 planned, 8 to 32 | 32, the depth nearest 24,000 cells a slice | slice placement 1 |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | top 29/30, 19/20, 98.0%, 97.3%; slice 29/30, 20/20, 98.5%, 97.7% | `make function` |
 
@@ -96,7 +95,7 @@ slice flow through placement with its floorplan check and `signoff run --early`,
 `signoff run --early` on its synthesized netlist, and the own checks with their planted faults.
 It takes about 15 minutes on 15 cores. `.ci/run` installs what the checks use and calls it.
 
-Other targets: `make slice-place`, `make slice-route`, `make slice-eco`, `make slice-views`,
+Other targets: `make signoff` (both levels to GDS and every sign-off check), `make slice-place`, `make slice-route`, `make slice-eco`, `make slice-views`,
 `make engine-place`, `make engine-r2-trial`.
 
 ## Layout of the repository
