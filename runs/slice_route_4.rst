@@ -52,4 +52,15 @@ The outline is 0.054 um narrower than route 2's, because the floorplan hook size
 the synthesized cell area and the hook's synthesis came out 32 cells smaller. The drop rests on
 the SRAM's typical-only model and the specification's 2 mW a macro, so it is an estimate.
 
+Rebuild from a clean checkout
+-----------------------------
+
+The whole slice was built again on a new machine from a clean checkout of commit 46aa7fa
+(``make slice-finish slice-eco SLICE_VARIANT=release2``, then ``make slice-views
+SLICE_VARIANT=release2_eco SLICE_VIEWS_DEPS=``), 8 threads. Synthesis to GDS took 47 minutes and
+the ECO stage 3 minutes. The chain reorder printed the same lines, the ECO made the same 12 swaps
+(setup +4.0 ps, hold +7.9 ps), and ``signoff run signoff/transit_slice.toml`` ended in SIGNOFF
+PASS again, its record check finding every figure within 2% of the recorded ones (23 minutes at
+3 cores, beside the top's run).
+
 .. image:: images/slice_route_4.png

@@ -14,7 +14,9 @@ ENGINE_SLICE_DB ?= $(firstword $(wildcard $(ENGINE_SLICE_RESULTS)/6_final.odb $(
 # DFFHQx4 has no scan twin, and the platform's own list would replace one set in config.mk.
 ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ENGINE_CORES ?= 6
+# Threads of every top stage. The top's detailed routing is most of its run, so it takes the
+# cores that the slice leaves once the slice is routed; results repeat at this count only.
+ENGINE_CORES ?= 12
 
 # Run the flow serially. Its 2_1_floorplan.sdc has no rule of its own, so under a parallel
 # make the floorplan copy can be asked for before the floorplan step has written it.

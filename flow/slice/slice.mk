@@ -88,8 +88,17 @@ slice-views: $(SLICE_VIEWS_DEPS)
 		echo "slice-views: wrote the $$corner view"; \
 	done
 	test -s $(SLICE_VIEWS_STAGE)/transit_slice.lef
-	mv -f $(SLICE_VIEWS_STAGE)/* $(SLICE_VIEWS)/
-	@echo "slice-views: moved the LEF and the SS, TT and FF views from $(SLICE_RESULTS) into $(SLICE_VIEWS)"
+	@# A view whose content is unchanged keeps its date, so that the top's flow, which make
+	@# judges by dates, is not redone from synthesis for an identical view.
+	for view in $(SLICE_VIEWS_STAGE)/*; do \
+		name=$$(basename $$view); \
+		if cmp -s $$view $(SLICE_VIEWS)/$$name; then \
+			echo "slice-views: $$name unchanged"; rm -f $$view; \
+		else \
+			mv -f $$view $(SLICE_VIEWS)/$$name && echo "slice-views: $$name written"; \
+		fi; \
+	done
+	@echo "slice-views: the LEF and the SS, TT and FF views of $(SLICE_RESULTS) are in $(SLICE_VIEWS)"
 
 SLICE_CHECK_ENV = SLICE_RESULTS=$(SLICE_RESULTS) SLICE_CONFIG=flow/slice/config.mk
 SLICE_CHECK = openroad -exit -no_splash -threads 4 scripts/check_slice_floorplan.tcl
