@@ -59,7 +59,8 @@ signoff:
 	signoff run signoff/transit_slice.toml -j 8 --out build/signoff/transit_slice
 	signoff run signoff/transit_engine.toml -j 8 --out build/signoff/transit_engine
 	$(MAKE) -k check-reset-unknown check-latency check-cells check-scan-shift flat-timing \
-		slice-check-floorplan engine-check-floorplan SLICE_VARIANT=$(RELEASE_SLICE_VARIANT)
+		slice-check-floorplan engine-check-floorplan SLICE_VARIANT=$(RELEASE_SLICE_VARIANT) \
+		CELLS_SLICE_DB=build/transit_slice/results/asap7/transit_slice/$(RELEASE_SLICE_VARIANT)_eco/6_final.odb
 
 ci:
 	$(MAKE) -j 3 function-slice function-engine ci-checks

@@ -7,7 +7,8 @@ the router's markers after detailed routing, and area is the placed cell area wi
 The top's first placement is given after the flow's repair, its second before it, with ideal
 clocks, so that hold figure is the ``pclk`` domain's 300 ps uncertainty before any hold buffer.
 Slice route 3 is not used, because the chain reorder changed its hash logic. Top route 1 gives
-slack after the clock tree, since its routed timing was not extracted.
+slack after the clock tree, since its routed timing was not extracted. Top route 2 gives the
+extracted slack of its ``signoff run`` (hold at SS; -45.6 ps at FF).
 
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
 Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
@@ -20,4 +21,5 @@ engine_place_2        top      4a58762        placement   -226.8   -3,855    -27
 slice_route_3         slice    53f3e06        GDS, ECO    +4.4     0         +3.9      0          0      3,630
 slice_route_4         slice    4bd30af        GDS, ECO    +4.18    0         +7.9      0          0      3,630
 engine_route_1        top      a4d9482        route       +1.21    0         +10.03    0          1      --
+engine_route_2        top      690d1ad        GDS         -147.8   -5,616    -56.1     0          1      5,205
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

@@ -29,6 +29,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["rtl/sim/fakeregfile_128x64.sv"]
 
+# Reserved close-lane bits
+[[allow]]
+what = "unread_input"
+names = ["close_data[6]", "close_data[14]", "close_data[22]", "close_data[30]"]
+reason = "bit 6 of each close lane is reserved and ignored (interface, Close lanes)"
+
 # Scan ports in the functional mode, where the chain ends are timed as ordinary ports beside the
 # slices' own 0.5 ns budgets on their scan pins
 [[timing.port]]
@@ -44,17 +50,13 @@ stage = "layout"
 reason = "scan flops replace the plain ones at the floorplan, and the top's own chains are stitched after global placement"
 
 # Core reset
+# Only the functional mode is searched for crossings; in scan shift the synchronizer flops take
+# their scan inputs, so neither reset pin reaches a register there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "an outside pin, synchronized by two flops in the core clock domain and then used as a synchronous reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flops take their scan inputs, so the pin reaches no register"
 
 # APB reset
 [[crossing]]
@@ -62,12 +64,6 @@ scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
 reason = "an outside pin, synchronized by two flops in the APB clock domain and then used as a synchronous reset"
-
-[[crossing]]
-scheme = "other"
-from = ["presetn"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flops take their scan inputs, so the pin reaches no register"
 
 # APB handshake strobes
 [[crossing]]

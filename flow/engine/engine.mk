@@ -144,3 +144,30 @@ engine-eco:
 		openroad -exit -no_splash -threads $(ENGINE_CORES) flow/slice/eco.tcl 2>&1 | tee $(ENGINE_ECO_LOGS)/7_eco.log; \
 		test $${PIPESTATUS[0]} -eq 0
 	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_ECO_VARIANT) do-6_report do-gds
+
+# Routed timing ECO on the top
+# Buffers and resized cells on the setup and hold misses that extraction shows, legalized with the
+# other cells locked, an incremental route of the changed nets, then fill, the final report and the
+# GDS in a variant of their own. See flow/engine/eco_route.tcl.
+ENGINE_ROUTE_ECO_VARIANT ?= $(ENGINE_VARIANT)_reco
+ENGINE_ROUTE_ECO_RESULTS := $(ENGINE_WORK)/results/asap7/transit_engine/$(ENGINE_ROUTE_ECO_VARIANT)
+ENGINE_ROUTE_ECO_LOGS := $(ENGINE_WORK)/logs/asap7/transit_engine/$(ENGINE_ROUTE_ECO_VARIANT)
+ENGINE_FILL_CELLS = $(shell $(ENGINE_ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
+
+.PHONY: engine-eco-route
+engine-eco-route:
+	@test -f $(ENGINE_RESULTS)/6_final.odb -a -f $(ENGINE_RESULTS)/6_final.spef || \
+		{ echo "engine-eco-route: no routed top with parasitics under $(ENGINE_RESULTS)"; exit 1; }
+	mkdir -p $(ENGINE_ROUTE_ECO_RESULTS) $(ENGINE_ROUTE_ECO_LOGS)
+	cp -p $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc $(ENGINE_ROUTE_ECO_RESULTS)/
+	cp -p $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ROUTE_ECO_RESULTS)/6_1_fill.sdc
+	cp -p $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ROUTE_ECO_RESULTS)/6_final.sdc
+	cd $(ENGINE_ROOT) && ECO_DB=$(ENGINE_RESULTS)/6_final.odb ECO_SPEF=$(ENGINE_RESULTS)/6_final.spef \
+		ECO_SDC=constraints/transit_engine.sdc ECO_OUT=$(ENGINE_ROUTE_ECO_RESULTS)/6_1_fill.odb \
+		ECO_LIBS_SS=$(ENGINE_VIEWS)/transit_slice_SS.lib ECO_LIBS_FF=$(ENGINE_VIEWS)/transit_slice_FF.lib \
+		ECO_DRC_REPORT=$(ENGINE_WORK)/reports/asap7/transit_engine/$(ENGINE_VARIANT)/5_route_drc.rpt \
+		ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 FILL_CELLS="$(ENGINE_FILL_CELLS)" \
+		openroad -exit -no_splash -threads $(ENGINE_CORES) flow/engine/eco_route.tcl 2>&1 | tee $(ENGINE_ROUTE_ECO_LOGS)/7_eco_route.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_ROUTE_ECO_VARIANT) do-6_report do-gds

@@ -11,13 +11,16 @@ counts live connections per version, retires drained versions and holds the APB 
 
 ![Routed slice](runs/images/slice_route_4.png)
 
+![Routed top](runs/images/engine_route_2.png)
+
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the review findings with their fixes in `doc/design_review.rst`.
 The runs that decided something are recorded in `runs/`.
 
 ## Status
 
-The engine is not signed off. Figures below are from commit a4d9482 and the runs named.
+The engine is not signed off. Figures below are from commit 690d1ad and the runs named; the top's
+run is top route 2.
 
 RTL freeze is declared at commit f730f68. The die outlines are `transit_slice` 135.918 x 75.87 um
 and `transit_engine` 591.624 x 206.82 um. Later RTL changes need a reason from a report, a
@@ -26,19 +29,25 @@ review or a failing test.
 Closed: specification, interface and review table; reference model, RTL of both levels at full
 size, testbench (twelve runs, all passing) with mutants and coverage over the bars; the slice
 routed to GDS, ECO'd and signed off, where a whole `signoff run` ends in SIGNOFF PASS (slice
-route 4); the own checks (reset X, latency, cells and SLVT, floorplans, scan shift, flat timing
-of the slice, scan order), each seen to fail on a planted fault.
+route 4, rebuilt from a clean checkout and passed again); the own checks (reset X, latency, cells
+and SLVT, floorplans, scan shift, flat timing, scan order), each seen to fail on a planted fault;
+the scan shift through all 11 chains of the routed top passes (top route 2).
 
 Open, each in `signoff/pending` with its figure:
 
-- The top is detail-routed with one violation left (top route 1), but fill, GDS, extraction and
-  the final report were not run, so no `signoff run` of the top exists in either mode, and
-  neither flat timing of the hierarchy nor the scan shift on the routed top netlist has run.
-  After the clock tree, setup at SS is +1.21 ps and hold at FF +10.03 ps.
+- The top is routed to GDS and its whole `signoff run` has been made (top route 2): 22 checks
+  pass, among them gatesim, equiv, rtl, drc (on a sample of 252 of 1,260 windows), lvs and
+  levels, and the verdict is open on five: slack (setup -147.8 ps at SS on the north-row request
+  inputs, hold -56.1 ps at SS and -45.6 ps at FF), clocks (315.9 ps slew behind the shadow's row
+  gates), electrical (`scan_en` unbuffered), ir (6.5% against 1%) and routing (one M6 short).
 - The repair after global routing is skipped, because the router's incremental update stops
-  with GRT-0229 (a wrapped edge usage).
+  with GRT-0229 (a wrapped edge usage); the routed wires round the slices were never repaired.
+  The routed ECO stage (`make engine-eco-route`) repairs setup in its own estimate, but cannot
+  legalize its new cells yet (DPL-0036) and leaves hold at -66.5 ps on `u_slice7`.
+- Flat timing of the routed hierarchy misses: setup -342.2 ps at SS into the slices.
 - The top's own logic is 35,036 cells after the tree against 17,000 planned.
-- `make signoff` is written but has not been run end to end from a clean checkout.
+- `make signoff` has not been run as one command; each of its steps was run on its own from a
+  clean checkout (slice route 4 again, top route 2, both `signoff run`s, the own checks).
 - The revision 2 trial (DR-9, DR-10) shows the north-row request and the result paths over
   budget at placement; the revision 2 ECO is not started.
 
@@ -47,15 +56,15 @@ Open, each in `signoff/pending` with its figure:
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | setup +4.18 ps, hold +7.9 ps (FF), all modes and corners | slice route 4, `signoff run` |
-| Core clock, top | 1.0 GHz at SS | setup +1.21 ps, hold +10.03 ps after the tree; routed, not extracted | top route 1 |
+| Core clock, top | 1.0 GHz at SS | setup -147.8 ps at SS, hold -56.1 ps (SS) and -45.6 ps (FF), extracted; flat -342.2 ps | top route 2, `signoff run`, `make flat-timing` |
 | APB clock | 100 MHz, asynchronous | crossings bounded (1.0 ns strobes, 1.5 ns held words); -32 ps on the request strobe after the tree | top placement 2 |
 | Result latency | at most 8 cycles | 6 cycles on every pipeline | `make check-latency` |
 | Lookups per cycle | 1.0 | 1.000 | bench `+test=workload` |
 | Slice outline | about 1.8:1, 52% starting utilization, M1 to M6 | 135.918 x 75.87 um, 1.79:1, signals M2 to M6 | slice route 4 |
-| Top outline | about 3:1, own logic at 56%, channels at most 12 um, M1 to M7 | 591.624 x 206.82 um, 2.86:1, band 53.7%, channels 11.826 and 11.88 um | top route 1 |
-| Static IR drop | 2% a rail, 1.0% in the slice | slice 0.28% (estimate: typical-only SRAM view); top not run | slice route 4 |
-| SLVT share | at most 35% a level | slice 6.6%, top 25.8% after the tree | `make check-cells`, slice route 4, top route 1 |
-| Cells | 24,000 a slice, 17,000 top, 209,000 in all | 23,331 a routed slice, 35,036 top after the tree, 221,684 in all | `make check-cells`, slice route 4, top route 1 |
+| Top outline | about 3:1, own logic at 56%, channels at most 12 um, M1 to M7 | 591.624 x 206.82 um, 2.86:1, band 53.7%, channels 11.826 and 11.88 um | top routes 1 and 2 |
+| Static IR drop | 2% a rail, 1.0% in the slice | slice 0.28% (estimate: typical-only SRAM view); top 6.53% on VDD, 6.50% on VSS | slice route 4, top route 2 |
+| SLVT share | at most 35% a level | slice 6.6%, top 25.8%, 9.6% in all | `make check-cells`, slice route 4, top route 2 |
+| Cells | 24,000 a slice, 17,000 top, 209,000 in all | 23,331 a routed slice, 35,036 top, 221,684 in all | `make check-cells`, slice route 4, top route 2 |
 | Queue depth | 16 planned, 8 to 32 | 32, the depth nearest 24,000 cells a slice | slice placement 1 |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | top 29/30, 19/20, 98.0%, 97.3%; slice 29/30, 20/20, 98.5%, 97.7% | `make function` |
 
@@ -96,7 +105,7 @@ slice flow through placement with its floorplan check and `signoff run --early`,
 It takes about 15 minutes on 15 cores. `.ci/run` installs what the checks use and calls it.
 
 Other targets: `make signoff` (both levels to GDS and every sign-off check), `make slice-place`, `make slice-route`, `make slice-eco`, `make slice-views`,
-`make engine-place`, `make engine-r2-trial`.
+`make engine-place`, `make engine-finish`, `make engine-eco-route` (routed ECO of the top, see top route 2), `make engine-r2-trial`.
 
 ## Layout of the repository
 
