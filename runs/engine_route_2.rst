@@ -47,8 +47,15 @@ top's own counter read, register file response and version registers (84). Hold 
           drc          note: the deck ran on 252 of the die's 1260 windows; --seed draws others
     SIGNOFF FAIL transit_engine (not signed off)
 
-The run's verdict is FAIL because the pending list still named every check of the top; the checks
-that passed are now off the list, so the same result reads SIGNOFF OPEN. The open items of the
+The run's verdict is FAIL because the pending list still named every check of the top. With the
+passed checks off the list and the two configuration slips below fixed, a second whole run on the
+same database (``signoff run signoff/transit_engine.toml -j 6``, 41 minutes, commit 6fb9469)
+ends::
+
+    SIGNOFF OPEN transit_engine (not signed off): 25 passed; open: routing, ir, slack, clocks,
+      electrical; not applicable: frozen, antenna, rebuilt, faults
+
+and its record check finds the figures within 2% of the recorded ones. The open items of the
 shift mode repeat those of the functional one. Its figures are in ``runs/signoff.csv``: power
 497.1 mW with each slice at its own run's 60.41 mW, 731,160 um of wire, 5,204.5 um2 of the top's
 own cells.

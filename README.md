@@ -35,9 +35,9 @@ the scan shift through all 11 chains of the routed top passes (top route 2).
 
 Open, each in `signoff/pending` with its figure:
 
-- The top is routed to GDS and its whole `signoff run` has been made (top route 2): 22 checks
-  pass, among them gatesim, equiv, rtl, drc (on a sample of 252 of 1,260 windows), lvs and
-  levels, and the verdict is open on five: slack (setup -147.8 ps at SS on the north-row request
+- The top is routed to GDS and its whole `signoff run` ends in SIGNOFF OPEN (top route 2): 25
+  checks pass, among them gatesim, equiv, rtl, drc (on a sample of 252 of 1,260 windows), lvs,
+  levels and record, and five are open: slack (setup -147.8 ps at SS on the north-row request
   inputs, hold -56.1 ps at SS and -45.6 ps at FF), clocks (315.9 ps slew behind the shadow's row
   gates), electrical (`scan_en` unbuffered), ir (6.5% against 1%) and routing (one M6 short).
 - The repair after global routing is skipped, because the router's incremental update stops
