@@ -57,6 +57,8 @@ signoff: check-release-variant
 	$(MAKE) slice-views SLICE_VARIANT=$(SLICE_RELEASE_VARIANT)_eco SLICE_VIEWS_DEPS=
 	$(MAKE) engine-finish
 	$(MAKE) engine-eco
+	$(MAKE) engine-eco-route ENGINE_VARIANT=base_eco ENGINE_ROUTE_ECO_REPAIR=0 \
+		ENGINE_ROUTE_ECO_DRC_REPORT=$(ENGINE_WORK)/reports/asap7/transit_engine/base/5_route_drc.rpt
 	signoff run signoff/transit_slice.toml -j 8 --out build/signoff/transit_slice
 	signoff run signoff/transit_engine.toml -j 8 --out build/signoff/transit_engine
 	$(MAKE) -k check-reset-unknown check-latency check-saturation check-cells check-scan-shift flat-timing \
@@ -70,8 +72,8 @@ signoff: check-release-variant
 .PHONY: signoff-r2
 signoff-r2:
 	$(MAKE) slice-eco-r2
-	$(MAKE) engine-eco-r2 ENGINE_VARIANT=base_eco
-	$(MAKE) -k check-eco-r2 check-eco-r2-fails ENGINE_VARIANT=base_eco
+	$(MAKE) engine-eco-r2 ENGINE_VARIANT=$(ENGINE_RELEASE_VARIANT)
+	$(MAKE) -k check-eco-r2 check-eco-r2-fails ENGINE_VARIANT=$(ENGINE_RELEASE_VARIANT)
 	signoff run signoff/transit_slice_r2.toml -j 8 --out build/signoff/transit_slice_r2
 	signoff run signoff/transit_engine_r2.toml -j 8 --out build/signoff/transit_engine_r2
 
@@ -87,7 +89,11 @@ check-release-variant:
 		if grep -E "transit_slice/[a-z0-9_]+/" $$config | grep -v "transit_slice/$(SLICE_RELEASE_VARIANT)_eco/"; then \
 			echo "check-release-variant: $$config names another slice variant"; exit 1; fi; \
 	done
-	@echo "check-release-variant: both configurations name $(SLICE_RELEASE_VARIANT)_eco"
+	@for config in signoff/transit_engine.toml signoff/transit_engine_r2.toml; do \
+		grep -q '^engine = "$(ENGINE_RELEASE_VARIANT)"$$' $$config || \
+			{ echo "check-release-variant: $$config does not name the top's $(ENGINE_RELEASE_VARIANT)"; exit 1; }; \
+	done
+	@echo "check-release-variant: the configurations name $(SLICE_RELEASE_VARIANT)_eco and $(ENGINE_RELEASE_VARIANT)"
 
 # The check must fail when the variable names a variant that the configurations do not
 .PHONY: check-release-variant-fails
@@ -95,3 +101,6 @@ check-release-variant-fails:
 	@if $(MAKE) --no-print-directory check-release-variant SLICE_RELEASE_VARIANT=unnamed; then \
 		echo "check-release-variant-fails: the check passed on a variant that no configuration names"; exit 1; \
 	else echo "check-release-variant-fails: the check failed on the unnamed variant, as it must"; fi
+	@if $(MAKE) --no-print-directory check-release-variant ENGINE_RELEASE_VARIANT=unnamed; then \
+		echo "check-release-variant-fails: the check passed on a top variant that no configuration names"; exit 1; \
+	else echo "check-release-variant-fails: the check failed on the unnamed top variant, as it must"; fi

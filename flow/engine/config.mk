@@ -120,6 +120,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export ENGINE_GRT_REPAIR ?= 0
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/post_global_route_layers.tcl
+# Top route 5 held one M2 short inside the counter band from iteration 20 to past 45, at about two
+# minutes an iteration. The router stops after 30, and the routed ECO stage routes the nets of its
+# last violations again (make engine-eco-route with ENGINE_ROUTE_ECO_REPAIR=0).
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Final
 # The slice's layout is the one that its sign-off configuration names, and its register files have

@@ -8,7 +8,7 @@
 # fill. The result is written as a fill database of its own variant for the flow's final report.
 #
 # Inputs (environment): ECO_DB, ECO_SPEF, ECO_SDC, ECO_LIBS_SS, ECO_LIBS_FF, ECO_DRC_REPORT,
-# ECO_DRC_REQUIRED, ECO_OUT, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, FLOW_HOME, PLATFORM_DIR,
+# ECO_DRC_REQUIRED, ECO_REPAIR, ECO_OUT, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, FLOW_HOME, PLATFORM_DIR,
 # MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER, FILL_CELLS.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -107,50 +107,57 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_RO
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
 
-# Size up the clock gates whose gated clock is slow
-# Each of the bucket shadow's row gates drives its row of seven flops directly. A gate whose
-# extracted gated-clock slew at the slow corner is 45 ps or more takes the next larger sizes until
-# it is under, or the largest.
-set gate_sizes {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
-  ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
-proc gclk_slew { inst } {
-  set pin [get_pins [get_full_name $inst]/GCLK]
-  return [get_property $pin slew_max_rise]
-}
-set gates_sized 0
-foreach inst [get_cells -hierarchical -filter "ref_name =~ ICGx*_ASAP7_75t_R" *] {
-  if { [gclk_slew $inst] < 45 } {
-    continue
+# Repair only with ECO_REPAIR set
+# Without it the stage routes again only the nets of the router's last violations, on an
+# otherwise unchanged database.
+if { $::env(ECO_REPAIR) } {
+  # Size up the clock gates whose gated clock is slow
+  # Each of the bucket shadow's row gates drives its row of seven flops directly. A gate whose
+  # extracted gated-clock slew at the slow corner is 45 ps or more takes the next larger sizes until
+  # it is under, or the largest.
+  set gate_sizes {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+    ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+  proc gclk_slew { inst } {
+    set pin [get_pins [get_full_name $inst]/GCLK]
+    return [get_property $pin slew_max_rise]
   }
-  set larger [lrange $gate_sizes [expr {[lsearch $gate_sizes [get_property $inst ref_name]] + 1}] end]
-  if { ![llength $larger] } {
-    continue
-  }
-  foreach size $larger {
-    replace_cell $inst [lindex [get_lib_cells */$size] 0]
+  set gates_sized 0
+  foreach inst [get_cells -hierarchical -filter "ref_name =~ ICGx*_ASAP7_75t_R" *] {
     if { [gclk_slew $inst] < 45 } {
-      break
+      continue
     }
+    set larger [lrange $gate_sizes [expr {[lsearch $gate_sizes [get_property $inst ref_name]] + 1}] end]
+    if { ![llength $larger] } {
+      continue
+    }
+    foreach size $larger {
+      replace_cell $inst [lindex [get_lib_cells */$size] 0]
+      if { [gclk_slew $inst] < 45 } {
+        break
+      }
+    }
+    incr gates_sized
   }
-  incr gates_sized
+  puts "$label: $gates_sized clock gates sized up"
+
+  # Repair slew and load, with scan_en free
+  # The functional constraints hold scan_en low, and the resizer leaves a net under case analysis
+  # alone, so the enable reached its 5,113 scan flops unbuffered (slew over 160 ns). It is released
+  # for this repair only.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -verbose
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Repair setup, then hold, at the margins given
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  puts "$label: repaired, before legalization"
+  report_worst_slack -max -digits 2
+  report_worst_slack -min -digits 2
+  report_tns -digits 1
+} else {
+  puts "$label: no repair, only the router's violations are routed again"
 }
-puts "$label: $gates_sized clock gates sized up"
-
-# Repair slew and load, with scan_en free
-# The functional constraints hold scan_en low, and the resizer leaves a net under case analysis
-# alone, so the enable reached its 5,113 scan flops unbuffered (slew over 160 ns). It is released
-# for this repair only.
-unset_case_analysis [get_ports scan_en]
-repair_design -verbose
-set_case_analysis 0 [get_ports scan_en]
-
-# Repair setup, then hold, at the margins given
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-puts "$label: repaired, before legalization"
-report_worst_slack -max -digits 2
-report_worst_slack -min -digits 2
-report_tns -digits 1
 
 # Lock the unchanged cells, so that only new and resized cells move in legalization
 set locked {}

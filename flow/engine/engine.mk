@@ -165,6 +165,9 @@ ENGINE_FILL_CELLS = $(shell $(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_ROUTE_ECO_VARIA
 ENGINE_ROUTE_ECO_DRC_REPORT ?= $(ENGINE_WORK)/reports/asap7/transit_engine/$(ENGINE_VARIANT)/5_route_drc.rpt
 ENGINE_ROUTE_ECO_DRC_REQUIRED ?= 1
 
+# With ENGINE_ROUTE_ECO_REPAIR=0 nothing is repaired, and only the router's violations are routed again
+ENGINE_ROUTE_ECO_REPAIR ?= 1
+
 .PHONY: engine-eco-route
 engine-eco-route:
 	@test -f $(ENGINE_RESULTS)/6_final.odb -a -f $(ENGINE_RESULTS)/6_final.spef || \
@@ -176,7 +179,7 @@ engine-eco-route:
 	cd $(ENGINE_ROOT) && ECO_DB=$(ENGINE_RESULTS)/6_final.odb ECO_SPEF=$(ENGINE_RESULTS)/6_final.spef \
 		ECO_SDC=constraints/transit_engine.sdc ECO_OUT=$(ENGINE_ROUTE_ECO_RESULTS)/6_1_fill.odb \
 		ECO_LIBS_SS=$(ENGINE_VIEWS)/transit_slice_SS.lib ECO_LIBS_FF=$(ENGINE_VIEWS)/transit_slice_FF.lib \
-		ECO_DRC_REPORT=$(ENGINE_ROUTE_ECO_DRC_REPORT) ECO_DRC_REQUIRED=$(ENGINE_ROUTE_ECO_DRC_REQUIRED) \
+		ECO_DRC_REPORT=$(ENGINE_ROUTE_ECO_DRC_REPORT) ECO_DRC_REQUIRED=$(ENGINE_ROUTE_ECO_DRC_REQUIRED) ECO_REPAIR=$(ENGINE_ROUTE_ECO_REPAIR) \
 		ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 FILL_CELLS="$(ENGINE_FILL_CELLS)" \
 		openroad -exit -no_splash -threads $(ENGINE_CORES) flow/engine/eco_route.tcl 2>&1 | tee $(ENGINE_ROUTE_ECO_LOGS)/7_eco_route.log; \
