@@ -245,6 +245,10 @@ foreach name [dict keys $changed_nets] {
   }
 }
 
+# Open the wires that would stop the router at a worker edge
+source [file dirname [info script]]/../common/worker_edge_wires.tcl
+open_worker_edge_wires $block $label
+
 # Route, then close the range at M7 again
 global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -275,7 +279,7 @@ for {set round 1} {1} {incr round} {
   if { $round > 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name] } {
     utl::error FLW 983 "detailed routing stopped in round $round: $message"
   }
-  set pin_name [string map {\\ {}} $pin_name]
+  # Keep the escapes in the name, as findITerm needs them
   set iterm [$block findITerm $pin_name]
   if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
     utl::error FLW 984 "DRT-1231 names $pin_name, which has no net"
