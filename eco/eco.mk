@@ -18,6 +18,8 @@ SLICE_R2_VIEWS ?= $(ECO_ROOT)/build/views_r2
 ENGINE_R2_VARIANT ?= $(ENGINE_VARIANT)_r2
 ENGINE_R2_RESULTS := $(ECO_ROOT)/build/transit_engine/results/asap7/transit_engine/$(ENGINE_R2_VARIANT)
 ENGINE_R2_LOGS := $(ECO_ROOT)/build/transit_engine/logs/asap7/transit_engine/$(ENGINE_R2_VARIANT)
+ENGINE_R2_ROUTE_DB := $(ENGINE_R2_RESULTS)/7_eco_r2_grt.odb
+ENGINE_R2_STOPPED_PINS := $(ENGINE_R2_RESULTS)/7_eco_r2_stopped_pins.txt
 
 # Result buses from west to east at the east end of the top's south edge
 ENGINE_R2_PIN_ORDER ?= 0 1 2 3 4 5 6 7
@@ -63,6 +65,12 @@ slice-views-r2:
 	$(slice_views_r2)
 
 # Top ECO on the slice's revision 2 views, then its final report and GDS
+# The edit session writes the globally routed top, and the detailed route runs in sessions of its
+# own on that database. A route session that stops on pins without access points (DRT-1231) adds
+# them to a list and exits with status 3. It is then run again, at most three more times, and each
+# run opens the nets of the listed pins before it routes.
+ENGINE_R2_ROUTE_ATTEMPTS := 1 2 3 4
+
 engine-eco-r2:
 	@test -f $(ENGINE_R2_FROZEN)/6_final.odb -a -f $(ENGINE_R2_FROZEN)/6_final.spef || \
 		{ echo "engine-eco-r2: no routed top with parasitics under $(ENGINE_R2_FROZEN)"; exit 1; }
@@ -71,14 +79,29 @@ engine-eco-r2:
 		{ echo "engine-eco-r2: no revision 2 slice views in $(SLICE_R2_VIEWS); run make slice-eco-r2"; exit 1; }
 	mkdir -p $(ENGINE_R2_RESULTS) $(ENGINE_R2_LOGS)
 	cp -p $(ENGINE_R2_SYNTH) $(ENGINE_R2_RESULTS)/1_2_yosys.v
+	rm -f $(ENGINE_R2_ROUTE_DB) $(ENGINE_R2_STOPPED_PINS) $(ENGINE_R2_RESULTS)/6_1_fill.odb \
+		$(ENGINE_R2_LOGS)/7_eco_r2_route_*.log
 	cd $(ECO_ROOT) && ECO_DB=$(ENGINE_R2_FROZEN)/6_final.odb ECO_SPEF=$(ENGINE_R2_FROZEN)/6_final.spef \
 		ECO_SDC=constraints/transit_engine_r2.sdc ECO_SLICE_VIEWS=$(SLICE_R2_VIEWS) \
-		ECO_PIN_ORDER='$(ENGINE_R2_PIN_ORDER)' ECO_OUT=$(ENGINE_R2_RESULTS)/6_1_fill.odb \
+		ECO_PIN_ORDER='$(ENGINE_R2_PIN_ORDER)' ECO_ROUTE_DB=$(ENGINE_R2_ROUTE_DB) \
 		ECO_OUT_SDC=$(ENGINE_R2_RESULTS)/6_1_fill.sdc ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
 		FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DONT_USE_CELLS='$(ENGINE_DONT_USE)' \
-		FILL_CELLS='$(ENGINE_FILL_CELLS)' MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+		MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 		$(ECO_OPENROAD) eco/transit_engine_r2.tcl 2>&1 | tee $(ENGINE_R2_LOGS)/7_eco_r2.log; \
 		test $${PIPESTATUS[0]} -eq 0
+	cd $(ECO_ROOT) && for attempt in $(ENGINE_R2_ROUTE_ATTEMPTS); do \
+		ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_DB=$(ENGINE_R2_ROUTE_DB) ECO_ROUTE_STOPPED_PINS=$(ENGINE_R2_STOPPED_PINS) \
+			ECO_OUT=$(ENGINE_R2_RESULTS)/6_1_fill.odb \
+			FLOW_HOME=$(FLOW_HOME) FILL_CELLS='$(ENGINE_FILL_CELLS)' \
+			MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+			$(ECO_OPENROAD) eco/transit_engine_r2_route.tcl 2>&1 | tee $(ENGINE_R2_LOGS)/7_eco_r2_route_$$attempt.log; \
+		status=$${PIPESTATUS[0]}; \
+		test $$status -eq 0 && break; \
+		test $$status -eq 3 || { echo "engine-eco-r2: route attempt $$attempt failed with status $$status"; exit 1; }; \
+		echo "engine-eco-r2: route attempt $$attempt stopped on pins without access points"; \
+	done; \
+	test -f $(ENGINE_R2_RESULTS)/6_1_fill.odb || \
+		{ echo "engine-eco-r2: detailed routing stopped in all $(words $(ENGINE_R2_ROUTE_ATTEMPTS)) attempts"; exit 1; }
 	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_R2_VARIANT) NUM_CORES=$(ECO_THREADS) SLICE_VIEWS=$(SLICE_R2_VIEWS) \
 		ADDITIONAL_GDS=$(SLICE_R2_RESULTS)/6_final.gds do-6_report do-gds
 

@@ -124,45 +124,26 @@ proc legalize_changes { block changed displacement } {
 }
 
 # Route the listed nets again, then fill and connect the supplies
-# The routing layers are those that the platform's global route settings give. With keep_routes
-# set, the global router removes each changed net's wire itself, so that the tracks of the old wire
-# are free again, and it chooses layers by resistance, because without that the long result nets
-# of the top took M2 for 200 um and more (over 1 ns of wire delay at the slow corner). Every net
-# keeps its guides, as the detailed router drops the wires of a net without guides.
-proc route_changes { block net_names drc_report {keep_routes 0} } {
+# The routing layers are those that the platform's global route settings give. Every net keeps its
+# guides, as the detailed router drops the wires of a net without guides.
+proc route_changes { block net_names drc_report } {
   set destroyed 0
-  if { !$keep_routes } {
-    foreach name $net_names {
-      set net [$block findNet $name]
-      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
-        continue
-      }
-      set wire [$net getWire]
-      if { $wire ne "NULL" } {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
     }
-    puts "ECO route: wires of $destroyed of [llength $net_names] nets destroyed"
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
+  puts "ECO route: wires of $destroyed of [llength $net_names] nets destroyed"
   # Route the changed nets once and leave any overflow to the detailed router. A database read from
   # disk holds no global routes, so a rip-up of a net that this session never routed drives the
   # router's edge usage below zero (GRT-0229, usage 65535).
-  set start [clock seconds]
-  set layer_choice [expr { $keep_routes ? "-resistance_aware" : "" }]
-  global_route -end_incremental -congestion_iterations 1 -allow_congestion -verbose {*}$layer_choice
-  if { $keep_routes } {
-    foreach name $net_names {
-      set net [$block findNet $name]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    puts "ECO route: global route [expr { [clock seconds] - $start }] s, wires of $destroyed of\
-      [llength $net_names] nets left to destroy"
-    set start [clock seconds]
-  }
+  global_route -end_incremental -congestion_iterations 1 -allow_congestion -verbose
 
   # Route again when a pin has no access point
   # The detailed router can stop on a pin that a new neighbour leaves without an access point
@@ -188,10 +169,7 @@ proc route_changes { block net_names drc_report {keep_routes 0} } {
       }
       puts "ECO route: attempt $attempt stopped at $pin, [[$iterm getNet] getName] is routed again"
     }
-    global_route -end_incremental -congestion_iterations 1 -allow_congestion {*}$layer_choice
-  }
-  if { $keep_routes } {
-    puts "ECO route: detailed route [expr { [clock seconds] - $start }] s"
+    global_route -end_incremental -congestion_iterations 1 -allow_congestion
   }
   filler_placement $::env(FILL_CELLS)
   global_connect

@@ -362,7 +362,7 @@ foreach name $added {
 }
 puts "$label: $lowered of [llength $added] new cells brought down into the strip"
 
-# Legalize the changed cells and route their nets again
+# Legalize the changed cells
 # Each changed cell keeps a site free on both sides while it is legalized, so that no frozen cell
 # gets a new neighbour, which would change the access points that its frozen route lands on.
 lassign [cell_changes $block $frozen] added moved resized removed nets reshaped
@@ -370,22 +370,28 @@ set padded [get_cells [concat $added $moved $reshaped]]
 set_placement_padding -instances $padded -left 1 -right 1
 legalize_changes $block [concat $added $moved $reshaped] {500 40}
 set_placement_padding -instances $padded -left 0 -right 0
-lassign [cell_changes $block $frozen] added moved resized removed nets
-route_changes $block $nets [file rootname $::env(ECO_OUT)]_drc.rpt 1
 
-# Check that every signal net has a route
-set unrouted 0
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} && [$net getTermCount] > 1 && [$net getWire] eq "NULL" } {
-    incr unrouted
+# Route the changed nets globally
+# The old wires stay in place, so the global router removes each changed net's wire itself and
+# the tracks of the old wire are free again. It routes once and leaves any overflow to the detailed
+# router, because a rip-up of a net that this session never routed drives its edge usage below zero
+# (GRT-0229). It chooses layers by resistance, as without that the long result nets took M2 for
+# 200 um and more (over 1 ns of wire delay at the slow corner).
+lassign [cell_changes $block $frozen] added moved resized removed nets
+set start [clock seconds]
+global_route -end_incremental -congestion_iterations 1 -allow_congestion -resistance_aware -verbose
+set left 0
+foreach name $nets {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr left
   }
 }
-if { $unrouted > 0 } {
-  utl::error FLW 964 "$unrouted signal nets have no route after the ECO"
-}
+puts "$label: global route [expr { [clock seconds] - $start }] s, wires of $left of [llength $nets] changed nets\
+  left to destroy"
 
 # Report the changes and the result
-lassign [cell_changes $block $frozen] added moved resized removed nets
 set changed [expr { [llength $added] + [llength $resized] + [llength $moved] + [llength $removed] }]
 puts [format "$label: %d cells added, %d resized, %d moved, %d removed, %d of %d top cells (%.2f%%),\
   %d nets routed again" [llength $added] [llength $resized] [llength $moved] [llength $removed] $changed \
@@ -395,7 +401,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Write the database and the constraints that the final report reads
-write_db $::env(ECO_OUT)
+# Write the globally routed database and the constraints that the final report reads
+# The detailed route runs in a session of its own on this database, with the guides stored in it.
+write_db $::env(ECO_ROUTE_DB)
 write_sdc $::env(ECO_OUT_SDC)
-puts "$label: wrote $::env(ECO_OUT)"
+puts "$label: wrote $::env(ECO_ROUTE_DB) for the detailed route"

@@ -265,35 +265,12 @@ foreach name [dict keys $changed_nets] {
   }
 }
 
-# Route, and clear the pins that lose their access
-# The router can stop on a pin of an untouched cell that a new neighbour left without an access
-# point (DRT-1231). That pin's net is then routed again too, for at most five rounds.
-# The error that the router returns carries only its number, so the pin is read from the
-# router's own output, which tee keeps.
-for {set round 1} {1} {incr round} {
-  set route_log ""
-  if { ![catch { tee -variable route_log \
-                   [list detailed_route -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt -verbose 1] } message] } {
-    break
-  }
-  if { $round > 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name] } {
-    utl::error FLW 983 "detailed routing stopped in round $round: $message"
-  }
-  # Keep the escapes in the name, as findITerm needs them
-  set iterm [$block findITerm $pin_name]
-  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
-    utl::error FLW 984 "DRT-1231 names $pin_name, which has no net"
-  }
-  set net [$iterm getNet]
-  puts "$label: round $round stopped at $pin_name, [$net getName] is routed again"
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
-  global_route -start_incremental
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Route the open nets in detail
+# Nets that keep their wires are left alone in the router's first passes. A router that stops
+# (DRT-1231) leaves the block without the wires of every net, so the stage stops with it rather
+# than route the whole die again.
+if { [catch { detailed_route -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt -verbose 1 } message] } {
+  utl::error FLW 983 "detailed routing stopped: $message"
 }
 
 # Fill and supply connections
