@@ -64,11 +64,34 @@ against -5,050.08 and -78.27 ps in top route 4. The worst path is the counter re
 Detailed routing
 ----------------
 
-Detailed routing ran slower than in top route 4 beside a revision 2 ECO and a CI run: 37,041
-violations after the first pass (32,147), 401 by the 12th iteration, and one M2 short between
-two nets of the counter band (``u_version_counters/_05220_`` and ``_20595_`` at (390.34, 30.08)
-um) from the 16th iteration on, which the router had not cleared at its 45th. The run was still
-in detailed routing when this record was written, so it has no GDS, extraction or sign-off yet.
+The first detailed route ran slower than in top route 4 beside a revision 2 ECO and a CI run:
+37,041 violations after the first pass (32,147), 401 by the 12th iteration, and one M2 short
+between two nets of the counter band (``u_version_counters/_05220_`` and ``_20595_`` at
+(390.34, 30.08) um) from the 16th iteration on, which the router had not cleared at its 50th.
+Both cells sit in one dense row pair of the band (``_27321_``, an OAI21x1, holds the short). That
+run ended with the working session. The flow now stops the router after 20 iterations
+(``DETAILED_ROUTE_END_ITERATION``), and the routed ECO stage routes the nets of its last
+violations again (``make engine-eco-route ENGINE_ROUTE_ECO_REPAIR=0``).
+
+The second detailed route (commit 6e43a97, the same inputs and 12 threads, stopping at 30) gave
+the same 37,041 violations after its first pass, so the router repeats exactly at that thread
+count. The kernel stopped it in its third iteration for lack of memory (21.6 GB), while two other
+OpenROAD sessions of 15 and 8 GB ran beside it. It was started again alone with the limit of 20.
+
+Routed ECO on the router's last violations
+------------------------------------------
+
+A trial of the routed ECO stage without repair on top route 4's swap database, naming the two
+nets of the short above, stopped its incremental detailed route on the SE pins of two scan flops
+of the bucket shadow (DRT-1231), with no cell moved. The same stop comes from an incremental
+route of the unchanged database. The original route had split those scan-enable wires exactly on
+an edge of the router's workers (seven gcells, shifted by 0, 2 and 5 gcells in the first passes)
+within a few nanometres of the pin's V1 shape, so the worker beyond the edge takes the wire end
+for a connection to the pin and finds none of its access points inside. Seven such nets were
+found on the top and four on the slice. Both the routed ECO and the revision 2 ECO now open those
+nets before they route (``flow/common/worker_edge_wires.tcl``). A router that stops this way has
+also dropped the wires of every net from the block, so a second ``detailed_route`` in the same
+session routes the whole die again; the routed ECO now stops instead.
 
 ================================= ============= =============
 Figure                            Top route 4   Top route 5
@@ -82,5 +105,5 @@ north-row nets under 120 um       67            181
 global-route setup at SS (ps)     -78.27        -24.46
 global-route TNS (ps)             -5,050        -459
 channel M8 end gaps under 0.04 um 69            0
-router violations (latest)        0             1, not finished
+router violations (latest)        0             not finished
 ================================= ============= =============
