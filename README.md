@@ -40,6 +40,8 @@ Closed:
   11 chains, the floorplan check, and flat timing in every mode and corner but one.
 - The own checks (reset X, latency, saturation, cells and SLVT, floorplans, scan shift, flat
   timing, scan order, the revision 2 change limits), each seen to fail on a planted fault.
+- Two further drc draws (seeds 2 and 3) on the slice's release database: 0 violations in 36
+  windows each (further drc draws).
 
 Open, each in `signoff/pending` with its figure and cause:
 
@@ -58,11 +60,17 @@ Open, each in `signoff/pending` with its figure and cause:
   M8/V8 drc markers where a channel strap ended 0.031 um from a slice's strap (top route 4).
   Top route 5 sizes the row gates up to ICGx8DC and keeps the channel grid 0.5 um off the slice
   edges; neither is confirmed by a routed run yet.
-- Revision 2 of the top: its ECO script is being bounded to the result paths and the result
-  places take M5 and M7; there is no sign-off of it.
-- `make signoff` (which now runs `make engine-eco` after the top and signs off variant
-  `base_eco`) has not run as one command from a clean checkout, and `make handoff` has built
-  only the slice's two revisions.
+- Revision 2 of the top: the ECO (`make engine-eco-r2`) edits the routed top in one OpenROAD
+  session and routes in sessions of its own, opening first the frozen wires that would stop the
+  incremental router at a worker edge (DRT-1231). On top route 4's swap database it changes
+  1,242 of 36,717 top cells (3.38%, limit 12%) and leaves the result ports at -35.2 ps on its
+  own estimate; its incremental detailed route was converging (20,787 violations after the
+  first pass, 480 after the tenth) but had not finished at this commit, so there is no
+  revision 2 sign-off of the top.
+- `make signoff` (which now runs the swap ECO and then the routed ECO on the router's last
+  violations after the top, and signs off variant `base_eco_reco`, the make variable
+  `ENGINE_RELEASE_VARIANT` that both top configurations follow) has not run as one command from
+  a clean checkout, and `make handoff` has built only the slice's two revisions.
 
 ## Targets and results
 
