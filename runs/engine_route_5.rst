@@ -1,8 +1,8 @@
 Top route 5
 ===========
 
-Level ``transit_engine``, flow of commit 83b702a, ``make engine-finish ENGINE_VARIANT=r5`` (12
-threads), with the slice views of slice route 4. It puts into one run every fix that the paths,
+Level ``transit_engine``, flow of commit 83b702a (routed with commit 63350ef's limit of 20
+router iterations), ``make engine-finish ENGINE_VARIANT=r5`` (12 threads), with the slice views of slice route 4. It puts into one run every fix that the paths,
 the extraction and the markers of top route 4 called for.
 
 Causes found in top route 4
@@ -93,10 +93,72 @@ nets before they route (``flow/common/worker_edge_wires.tcl``). A router that st
 also dropped the wires of every net from the block, so a second ``detailed_route`` in the same
 session routes the whole die again; the routed ECO now stops instead.
 
+Third detailed route and final report
+-------------------------------------
+
+The third detailed route (commit 63350ef, 12 threads, alone but for a 3-thread revision 2 ECO)
+took 1 h 50 min of router time and ended at its 20th iteration with 18 violations, all in the
+counter and version-control band: 7 M3 spacing markers against the supply rails, 6
+end-of-line keep-outs, 2 cut spacings, 2 end-of-line spacings and 1 short. The final report of
+variant ``r5`` (``6_finish.rpt``, extracted, slow corner)::
+
+    tns max -1282.95
+    wns max -142.04
+    max slew violation count 1188
+    max cap violation count 0
+
+The routed database holds 37,423 cells of the top's own and 224,071 in all, with an SLVT share
+of 24.3% at the top (``make check-cells``: CELL CHECK PASS).
+
+The worst path is the counter read again, from ``u_version_counters/read_select_q[1]`` to
+``read_count[22]``: an AND3x1 (``_21366_``) drives a routed net of 27.1 fF with a 432 ps edge,
+204.7 ps of delay and 52.1 ps more of wire. No repair sees routed wires, so a weak gate left on a
+long net after placement keeps its load. The worst slew is 1,230 ps at the input of the repair
+buffer ``wire4011``. Both are the kind of miss that the routed ECO stage with repair is written
+for, but it was not run on this route in this session. The global route's -24.46 ps was read
+with the global router's parasitics, which do not see these detours and the slew they cause.
+
+Sign-off
+--------
+
+``signoff run signoff/transit_engine.toml -D engine=r5 -j 11 --record`` (30 minutes, commit
+63350ef) on the router's output, before any ECO::
+
+    FAIL  routing      4 of 13 items passed
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 1 shorts: u_version_counters/_05220_ to u_version_counters/_20595_
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row transit_engine:clocks: remove the row
+    OPEN  drc          3 of 7 items passed
+            fail rule/V8.AUX.1: 51 of 'V8 must be inside M8 and M9' at (290.27, 108.70) ...
+    OPEN  slack        29 of 30 items passed
+            fail setup/func/SS: -0.14204 ns (at least 0), ...; 38 of 11458 endpoints miss, by 1.263 ns in all
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 1188 pins over; worst wire4011/A 1.23 ns (at most 0.32)
+    PASS  ir           2 of 2 items passed
+    SIGNOFF FAIL transit_engine (not signed off): 23 passed; failed: routing, lvs, clocks;
+      open: drc, slack, electrical
+
+Clock slew (58.4 ps at TT against 60) and port-register skew now pass, so the clocks row is
+taken off the pending list: the larger row gates and the tree of this route meet both. Hold is
++2.7 ps at FF and +36.2 ps at SS. Routing and lvs fail on the router's 18 markers, which the
+routed ECO stage without repair routes again in ``make signoff``; that stage, the swap ECO and
+the repair on extracted wires were not run on this route for lack of time. The drc check no
+longer finds the M8 end gaps of top route 4, but finds 51 V8.AUX.1 markers at x = 290.27 um in
+the centre channel between the slice rows, whose cause is not found yet.
+
+![Top route 5](images/engine_route_5.png)
+
+The picture shows M7 (pink) running north over the south slices, which top route 4 did not
+have, and the band of the top's own logic along the south edge.
+
 ================================= ============= =============
 Figure                            Top route 4   Top route 5
 ================================= ============= =============
 placement repair buffers          2,403         3,132
+signoff setup at SS (ps)          -149.7        -142.0
+signoff endpoints missing setup   117           38
+clock slew at TT (ps)             74.8          58.4
 setup after the tree (ps)         +2.33         +1.16
 hold after the tree (ps)          -10.51        -12.01
 global route wire (um)            861,863       866,906
@@ -105,5 +167,8 @@ north-row nets under 120 um       67            181
 global-route setup at SS (ps)     -78.27        -24.46
 global-route TNS (ps)             -5,050        -459
 channel M8 end gaps under 0.04 um 69            0
-router violations (latest)        0             not finished
+router violations (latest)        0             18
+final report setup at SS (ps)     -149.65       -142.04
+final report TNS (ps)             -4,063        -1,283
+final report slew violations      1,348         1,188
 ================================= ============= =============

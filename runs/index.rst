@@ -10,9 +10,8 @@ Slice route 3 is not used, because the chain reorder changed its hash logic. Top
 slack after the clock tree, since its routed timing was not extracted. Top route 2 gives the
 extracted slack of its ``signoff run`` (hold at SS; -45.6 ps at FF), and so do top routes 3 and 4 (hold
 the worst of all corners). Slice revision 2 is the ECO on slice route 4's rebuilt database in mode
-``func_r2``. Top swap ECO 1 gives the final report's extracted figures on top route 4, and top
-route 5 its global-route figures (hold after the tree), since its detailed routing had not
-finished.
+``func_r2``. Top swap ECO 1 gives the final report's extracted figures on top route 4. Further drc draws are
+two more drc samples of the slice's release database.
 
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
 Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
@@ -30,5 +29,6 @@ slice_r2_1            slice    d153d87        ECO, rev. 2 +2.88    0         +7.
 engine_route_3        top      ad6f71c        GDS         -425.5   -13,900   +10.2     0          1      5,506
 engine_route_4        top      384af99        GDS         -149.7   -3,970    +8.0      0          0      5,443
 engine_eco_1          top      5f028d8        swap ECO    -55.84   -209      +8.0      --         --     5,443
-engine_route_5        top      83b702a        global rte  -24.46   -459      -12.0     0          --     --
+engine_route_5        top      63350ef        GDS         -142.0   -1,263    +2.7      0          18     5,762
+drc_draws             slice    6e43a97        drc seeds   --       --        --        --         0      --
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

@@ -9,7 +9,7 @@ they could have been counted has drained. A slice holds its buckets, a four-way 
 a two-way spill tier in seven 128x64 SRAM macros, and a 32-entry pending-insert queue. The top
 counts live connections per version, retires drained versions and holds the APB registers.
 
-![Routed top, top route 4](runs/images/engine_route_4.png)
+![Routed top, top route 5](runs/images/engine_route_5.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review findings with their fixes in `doc/design_review.rst`, and the
@@ -19,10 +19,10 @@ are recorded in `runs/`.
 ## Status
 
 The engine is not signed off, and release 1.0 is not declared. Figures below are from the runs
-named: top route 4 (flow of commit 384af99 with the ports under the slice pins, which commit
-db295c9 makes the default), top swap ECO 1 (commit 5f028d8) and top route 5 at global route
-(commit 83b702a), slice revision 2 (commit d153d87) and slice route 4 rebuilt from an
-empty build folder; each run record names its own commit.
+named: top route 5 (flow of commit 63350ef, its `signoff run` at commit 63350ef with the
+repository's later records), top route 4 (flow of commit 384af99), top swap ECO 1 (commit
+5f028d8), slice revision 2 (commit d153d87) and slice route 4 rebuilt from an empty build
+folder; each run record names its own commit.
 
 RTL freeze is declared at commit f730f68. The die outlines are `transit_slice` 135.918 x 75.87 um
 and `transit_engine` 591.624 x 206.82 um. Later RTL changes need a reason from a report, a
@@ -35,9 +35,11 @@ Closed:
 - The slice in both revisions: a whole `signoff run` ends in SIGNOFF PASS for revision 1 (slice
   route 4, rebuilt and passed again) and for revision 2 (slice revision 2, an ECO of 349 flavor
   swaps for the later request budget, with the frozen table passing).
-- At the top (top route 4): 0 router violations, hold in every mode and corner, static IR drop
-  within the top's 1.5% share (0.49% on VDD and 0.61% on VSS, from 6.53% in top route 2), capacitance, cell counts (36,709 at the top, 223,357 in all), scan shift through all
-  11 chains, the floorplan check, and flat timing in every mode and corner but one.
+- At the top (top route 5): hold in every mode and corner, clock slew and port-register skew
+  (the row gates up to ICGx8DC), static IR drop within the top's 1.5% share, capacitance, and
+  cell counts (37,423 at the top, 224,071 in all, SLVT 24.3% at the top). Top route 4 also had 0
+  router violations, scan shift through all 11 chains, the floorplan check, and flat timing in
+  every mode and corner but one.
 - The own checks (reset X, latency, saturation, cells and SLVT, floorplans, scan shift, flat
   timing, scan order, the revision 2 change limits), each seen to fail on a planted fault.
 - Two further drc draws (seeds 2 and 3) on the slice's release database: 0 violations in 36
@@ -45,21 +47,21 @@ Closed:
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Top setup at SS: -149.7 ps on the counter read, 117 endpoints in all, among them the request
-  inputs of `u_slice1` (-141.8 ps flat) and the slices' outputs into the result registers (top
-  route 4). The swap ECO (`make engine-eco`, top swap ECO 1, commit 5f028d8) takes that database
-  to -55.8 ps and a TNS of -209 ps with 62 flavor swaps that move no cell or wire; it has not
-  been signed off. The bus misses come from the global router, which gave the slices no M7
-  capacity, so 1,100 of the 1,167 nets between the strip and the north row went round the
-  slices. Top route 5 (commit 83b702a) puts M8 into the router's range at zero capacity, which
-  opens M7 over the slices, and repairs on a 1.2x wire estimate: -24.5 ps at global route
-  against -78.3 ps, but its detailed routing had not finished (one M2 short left in the counter
-  band), so it has no GDS or sign-off yet.
-- Top clock slew behind the shadow's row gates (74.8 ps at TT on 44 pins against 60), one port
-  register 117.8 ps from the mean, slew over the limit on 1,348 pins of long routed nets, and
-  M8/V8 drc markers where a channel strap ended 0.031 um from a slice's strap (top route 4).
-  Top route 5 sizes the row gates up to ICGx8DC and keeps the channel grid 0.5 um off the slice
-  edges; neither is confirmed by a routed run yet.
+- Top setup at SS: -142.0 ps on the counter read, 38 endpoints and 1.263 ns in all (top route
+  5, against -149.7 ps, 117 endpoints and 3.97 ns in top route 4). Top route 5 opens M7 over the
+  slices to the global router (M8 in its range at zero capacity), so north-row nets now cross the
+  south slices, and repairs on a 1.2x wire estimate. The worst path is an AND3x1 left by
+  placement on a routed net of 27.1 fF. The swap ECO (`make engine-eco`, -55.8 ps on top route 4)
+  and the routed ECO stage with repair, written for such misses, were not run on top route 5.
+- Top slew over 0.32 ns on 1,188 pins (worst 1.23 ns) on long routed nets, with no repair after
+  routing (top route 5).
+- Top routing: 18 router markers in the counter band after the 20 iterations that the flow now
+  allows, among them one M2 short that lvs also reports. `make signoff` routes their nets again
+  in the routed ECO stage without repair, which was not run on top route 5.
+- Top drc: 56 markers in the windows drawn (top route 5). The M8 and V8 markers of top route 4
+  at the slice edges are gone with the channel grid 0.5 um off the slice edges, but 51 V8.AUX.1
+  markers (V8 not inside M8 and M9) appear at x = 290.27 um in the centre channel, cause not yet
+  found; the other 5 sit at the router's last markers.
 - Revision 2 of the top: the ECO (`make engine-eco-r2`) edits the routed top in one OpenROAD
   session and routes in sessions of its own, opening first the frozen wires that would stop the
   incremental router at a worker edge (DRT-1231). On top route 4's swap database it changes
@@ -77,7 +79,7 @@ Open, each in `signoff/pending` with its figure and cause:
 | Target | Specification | Revision 1 | Revision 2 | Run |
 |---|---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | setup +4.18 ps, hold +7.9 ps (FF) | setup +2.88 ps, hold +7.9 ps (FF), `func_r2` | slice route 4 (rebuilt), slice revision 2, `signoff run` |
-| Core clock, top | 1.0 GHz at SS | setup -149.7 ps at SS, hold met, extracted; flat -149.7 ps; -55.8 ps after the swap ECO (final report, not signed off) | not run | top route 4, `signoff run`, flat timing; top swap ECO 1 |
+| Core clock, top | 1.0 GHz at SS | setup -142.0 ps at SS (38 endpoints), hold +2.7 ps (FF), extracted; top route 4: flat -149.7 ps, -55.8 ps after the swap ECO (final report, not signed off) | not run | top route 5, `signoff run`; top route 4, flat timing; top swap ECO 1 |
 | Port budgets, top | requests 400 ps, results 450 ps (revision 2: 500, 550 ps) | results met; requests to `u_slice1` -141.8 ps flat at SS; `scan_out[9]` -4.9 ps in mode func | not run | top route 4 |
 | Port budgets, slice | requests 700 ps, results 600 ps (revision 2: requests 750 ps) | met | met | slice route 4, slice revision 2 |
 | APB clock | 100 MHz, asynchronous | crossings pass | -- | top route 4 |
@@ -85,10 +87,10 @@ Open, each in `signoff/pending` with its figure and cause:
 | Lookups per cycle | 1.0 | 1.000 | 1.000 | bench `+test=workload` |
 | Slice outline | about 1.8:1, 52% starting utilization, M1 to M6 | 135.918 x 75.87 um, 1.79:1 | frozen | slice route 4 |
 | Top outline | about 3:1, own logic at 56%, channels at most 12 um, M1 to M7 | 591.624 x 206.82 um, 2.86:1, channels 11.826 and 11.88 um | frozen | top route 4 |
-| Static IR drop | 0.5% in the slice, 1.5% in the top | slice 0.28%; top 0.49% VDD, 0.61% VSS | slice passes | slice route 4, top route 4 |
-| Clock slew | 60 ps | slice met; top 74.8 ps on 44 pins behind row gates | -- | top route 4 |
-| SLVT share | at most 35% a level | slice 6.6%, top 25.0%, 9.6% in all | slice 1.5% of cells swapped | `make check-cells`, top route 4 |
-| Cells | 24,000 a slice, 35,000 top, 209,000 in all | 23,331 a slice, 36,709 top, 223,357 in all | slice 349 resized of 23,338 (1.50%, limit 3%) | `make check-cells`, `make check-eco-r2` |
+| Static IR drop | 0.5% in the slice, 1.5% in the top | slice 0.28%; top 0.61% (worst rail) | slice passes | slice route 4, top route 5 |
+| Clock slew | 60 ps | slice met; top 58.4 ps at TT, met | -- | top route 5 |
+| SLVT share | at most 35% a level | slice 6.6%, top 24.3%, 9.6% in all | slice 1.5% of cells swapped | `make check-cells`, top route 5 |
+| Cells | 24,000 a slice, 35,000 top, 209,000 in all | 23,331 a slice, 37,423 top, 224,071 in all | slice 349 resized of 23,338 (1.50%, limit 3%); top 1,242 of 36,717 (3.38%, limit 12%) on its own count, route not finished | `make check-cells` on top route 5, `make check-eco-r2`, top revision 2 ECO log |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | top 29/30, 20/20; slice 30/30, 20/20 | same RTL | `make function` |
 
 ## Verification
