@@ -11,7 +11,8 @@ slack after the clock tree, since its routed timing was not extracted. Top route
 extracted slack of its ``signoff run`` (hold at SS; -45.6 ps at FF), and so do top routes 3 and 4 (hold
 the worst of all corners). Slice revision 2 is the ECO on slice route 4's rebuilt database in mode
 ``func_r2``. Top swap ECO 1 gives the final report's extracted figures on top route 4. Further drc draws are
-two more drc samples of the slice's release database.
+two more drc samples of the slice's release database. Top revision 2 run 1 gives its edit
+session's estimate in mode ``func_r2`` and the router's count when it was stopped unfinished.
 
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
 Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
@@ -31,4 +32,5 @@ engine_route_4        top      384af99        GDS         -149.7   -3,970    +8.
 engine_eco_1          top      5f028d8        swap ECO    -55.84   -209      +8.0      --         --     5,443
 engine_route_5        top      63350ef        GDS         -142.0   -1,263    +2.7      0          18     5,762
 drc_draws             slice    6e43a97        drc seeds   --       --        --        --         0      --
+engine_r2_1           top      9ed4a70        ECO, rev. 2 -86.2    -2,056    +3.4      --         ~240   --
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

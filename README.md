@@ -66,9 +66,9 @@ Open, each in `signoff/pending` with its figure and cause:
   session and routes in sessions of its own, opening first the frozen wires that would stop the
   incremental router at a worker edge (DRT-1231). On top route 4's swap database it changes
   1,242 of 36,717 top cells (3.38%, limit 12%) and leaves the result ports at -35.2 ps on its
-  own estimate; its incremental detailed route was converging (20,787 violations after the
-  first pass, 480 after the tenth) but had not finished at this commit, so there is no
-  revision 2 sign-off of the top.
+  own estimate; its incremental detailed route came down from 20,787 violations after the
+  first pass to about 240 at its 16th iteration, where it was stopped unfinished (top revision 2
+  run 1), so there is no revision 2 sign-off of the top.
 - `make signoff` (which now runs the swap ECO and then the routed ECO on the router's last
   violations after the top, and signs off variant `base_eco_reco`, the make variable
   `ENGINE_RELEASE_VARIANT` that both top configurations follow) has not run as one command from
