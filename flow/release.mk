@@ -5,7 +5,8 @@
 SLICE_RELEASE_VARIANT := release
 
 # Release variant of the top
-# The top is routed in variant base, takes its flavor swaps in base_eco (make engine-eco) and has
-# the router's last violations routed again in base_eco_reco (make engine-eco-route). Both top
+# The top is routed in variant base, takes its flavor swaps in base_eco (make engine-eco), and has
+# its routed slew, setup and hold repaired and the router's last violations routed again in
+# base_eco_reco (make engine-eco-route). Both top
 # sign-off configurations name it, and check-release-variant holds them to it.
 ENGINE_RELEASE_VARIANT := base_eco_reco
