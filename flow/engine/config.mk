@@ -122,7 +122,7 @@ export ENGINE_GRT_REPAIR ?= 0
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/post_global_route_layers.tcl
 # Top route 5 held one M2 short inside the counter band from iteration 20 to past 45, at about two
 # minutes an iteration. The router stops after 20, and the routed ECO stage routes the nets of its
-# last violations again (make engine-eco-route with ENGINE_ROUTE_ECO_REPAIR=0).
+# last violations again (make engine-eco-route), with the same limit.
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # Final

@@ -4,12 +4,13 @@
 # the slices and nets to the north row climb to M7 or go round through the channels. This stage
 # repairs the routed database with the extracted parasitics: new buffers and resized cells on the
 # failing setup and hold paths, legalized with every other cell locked, then an incremental global
-# and detailed route of the changed nets and of the nets that the router's last report names, and
-# fill. The result is written as a fill database of its own variant for the flow's final report.
+# route of the changed nets and of the nets that the router's last report names. The globally
+# routed database goes to the detailed route, fill and the flow's final report in sessions of
+# their own (make engine-eco-route).
 #
 # Inputs (environment): ECO_DB, ECO_SPEF, ECO_SDC, ECO_LIBS_SS, ECO_LIBS_FF, ECO_DRC_REPORT,
-# ECO_DRC_REQUIRED, ECO_REPAIR, ECO_OUT, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, FLOW_HOME, PLATFORM_DIR,
-# MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER, FILL_CELLS.
+# ECO_DRC_REQUIRED, ECO_REPAIR, ECO_ROUTE_DB, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, FLOW_HOME,
+# PLATFORM_DIR, MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set label "Top routed ECO"
@@ -250,7 +251,10 @@ source [file dirname [info script]]/../common/worker_edge_wires.tcl
 open_worker_edge_wires $block $label
 
 # Route, then close the range at M7 again
-global_route -end_incremental
+# The global router routes once and leaves any overflow to the detailed router, because a rip-up
+# of a net that this session never routed drives its edge usage below zero (GRT-0229), as in the
+# revision 2 ECO. It chooses layers by resistance, as the flow's global route does.
+global_route -end_incremental -congestion_iterations 1 -allow_congestion -resistance_aware -verbose
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach name [dict keys $changed_nets] {
@@ -265,18 +269,9 @@ foreach name [dict keys $changed_nets] {
   }
 }
 
-# Route the open nets in detail
-# Nets that keep their wires are left alone in the router's first passes. A router that stops
-# (DRT-1231) leaves the block without the wires of every net, so the stage stops with it rather
-# than route the whole die again.
-if { [catch { detailed_route -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt -verbose 1 } message] } {
-  utl::error FLW 983 "detailed routing stopped: $message"
-}
-
-# Fill and supply connections
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(ECO_OUT)
-puts "$label: wrote $::env(ECO_OUT)"
+# Write the globally routed database
+# The detailed route runs in a session of its own on this database (flow/common/incremental_route.tcl),
+# so that a stop on a pin without an access point (DRT-1231), after which the block has lost the
+# wires of every net, can be followed by another attempt on this database.
+write_db $::env(ECO_ROUTE_DB)
+puts "$label: wrote $::env(ECO_ROUTE_DB) for the detailed route"

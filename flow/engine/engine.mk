@@ -153,12 +153,21 @@ engine-eco:
 
 # Routed timing ECO on the top
 # Buffers and resized cells on the setup and hold misses that extraction shows, legalized with the
-# other cells locked, an incremental route of the changed nets, then fill, the final report and the
-# GDS in a variant of their own. See flow/engine/eco_route.tcl.
+# other cells locked, an incremental global route of the changed nets (flow/engine/eco_route.tcl),
+# then their detailed route and fill in sessions of their own (flow/common/incremental_route.tcl),
+# and the final report and the GDS, in a variant of their own. A detailed route that stops on a pin
+# without an access point (DRT-1231) records the pin and ends with status 3; the next attempt opens
+# that pin's net too.
 ENGINE_ROUTE_ECO_VARIANT ?= $(ENGINE_VARIANT)_reco
 ENGINE_ROUTE_ECO_RESULTS := $(ENGINE_WORK)/results/asap7/transit_engine/$(ENGINE_ROUTE_ECO_VARIANT)
 ENGINE_ROUTE_ECO_LOGS := $(ENGINE_WORK)/logs/asap7/transit_engine/$(ENGINE_ROUTE_ECO_VARIANT)
+ENGINE_ROUTE_ECO_DB := $(ENGINE_ROUTE_ECO_RESULTS)/7_eco_route_grt.odb
+ENGINE_ROUTE_ECO_STOPPED_PINS := $(ENGINE_ROUTE_ECO_RESULTS)/7_eco_route_stopped_pins.txt
+ENGINE_ROUTE_ECO_ATTEMPTS := 1 2 3 4
 ENGINE_FILL_CELLS = $(shell $(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_ROUTE_ECO_VARIANT) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
+
+# The router stops after as many iterations as in the flow's own detailed route (config.mk).
+ENGINE_ROUTE_ECO_END_ITERATION := 20
 
 # The nets of the router's last violations are routed again. With ENGINE_ROUTE_ECO_DRC_REQUIRED=0
 # a missing report is accepted, and only the changed nets are routed again.
@@ -173,17 +182,33 @@ engine-eco-route:
 	@test -f $(ENGINE_RESULTS)/6_final.odb -a -f $(ENGINE_RESULTS)/6_final.spef || \
 		{ echo "engine-eco-route: no routed top with parasitics under $(ENGINE_RESULTS)"; exit 1; }
 	mkdir -p $(ENGINE_ROUTE_ECO_RESULTS) $(ENGINE_ROUTE_ECO_LOGS)
+	rm -f $(ENGINE_ROUTE_ECO_DB) $(ENGINE_ROUTE_ECO_STOPPED_PINS) $(ENGINE_ROUTE_ECO_RESULTS)/6_1_fill.odb \
+		$(ENGINE_ROUTE_ECO_LOGS)/7_eco_route_*.log
 	cp -p $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc $(ENGINE_ROUTE_ECO_RESULTS)/
 	cp -p $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ROUTE_ECO_RESULTS)/6_1_fill.sdc
 	cp -p $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ROUTE_ECO_RESULTS)/6_final.sdc
 	cd $(ENGINE_ROOT) && ECO_DB=$(ENGINE_RESULTS)/6_final.odb ECO_SPEF=$(ENGINE_RESULTS)/6_final.spef \
-		ECO_SDC=constraints/transit_engine.sdc ECO_OUT=$(ENGINE_ROUTE_ECO_RESULTS)/6_1_fill.odb \
+		ECO_SDC=constraints/transit_engine.sdc ECO_ROUTE_DB=$(ENGINE_ROUTE_ECO_DB) \
 		ECO_LIBS_SS=$(ENGINE_VIEWS)/transit_slice_SS.lib ECO_LIBS_FF=$(ENGINE_VIEWS)/transit_slice_FF.lib \
 		ECO_DRC_REPORT=$(ENGINE_ROUTE_ECO_DRC_REPORT) ECO_DRC_REQUIRED=$(ENGINE_ROUTE_ECO_DRC_REQUIRED) ECO_REPAIR=$(ENGINE_ROUTE_ECO_REPAIR) \
 		ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 FILL_CELLS="$(ENGINE_FILL_CELLS)" \
+		MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 		openroad -exit -no_splash -threads $(ENGINE_CORES) flow/engine/eco_route.tcl 2>&1 | tee $(ENGINE_ROUTE_ECO_LOGS)/7_eco_route.log; \
 		test $${PIPESTATUS[0]} -eq 0
+	cd $(ENGINE_ROOT) && for attempt in $(ENGINE_ROUTE_ECO_ATTEMPTS); do \
+		ECO_ROUTE_LABEL="Top routed ECO route" ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_DB=$(ENGINE_ROUTE_ECO_DB) \
+			ECO_ROUTE_STOPPED_PINS=$(ENGINE_ROUTE_ECO_STOPPED_PINS) ECO_ROUTE_END_ITERATION=$(ENGINE_ROUTE_ECO_END_ITERATION) \
+			ECO_OUT=$(ENGINE_ROUTE_ECO_RESULTS)/6_1_fill.odb FLOW_HOME=$(FLOW_HOME) FILL_CELLS='$(ENGINE_FILL_CELLS)' \
+			MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+			openroad -exit -no_splash -threads $(ENGINE_CORES) flow/common/incremental_route.tcl 2>&1 \
+			| tee $(ENGINE_ROUTE_ECO_LOGS)/7_eco_route_detail_$$attempt.log; \
+		status=$${PIPESTATUS[0]}; \
+		test $$status -eq 0 && break; \
+		test $$status -eq 3 || { echo "engine-eco-route: detailed route attempt $$attempt failed with status $$status"; exit 1; }; \
+		echo "engine-eco-route: detailed route attempt $$attempt stopped on pins without access points"; \
+	done; \
+	test -f $(ENGINE_ROUTE_ECO_RESULTS)/6_1_fill.odb || \
+		{ echo "engine-eco-route: detailed routing stopped in all $(words $(ENGINE_ROUTE_ECO_ATTEMPTS)) attempts"; exit 1; }
 	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_ROUTE_ECO_VARIANT) do-6_report do-gds
 
 # Drop analysis of the top grid at the floorplan

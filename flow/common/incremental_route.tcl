@@ -1,6 +1,17 @@
-# Top revision 2 ECO detailed route
+# Incremental detailed route of a globally routed ECO database
+#
+# The session of its own in which the top's routed ECO (flow/engine/eco_route.tcl) and its revision 2
+# ECO (eco/transit_engine_r2.tcl) route their open nets in detail. It reads the database that the
+# edit session wrote with its global routes, opens the frozen wires that would stop the router,
+# routes, fills and writes the ECO's fill database. A stop on a pin without an access point
+# (DRT-1231) ends the session with status 3 after recording the pin, and make runs the next attempt,
+# which opens that pin's net as well.
+#
+# Inputs (environment): ECO_ROUTE_LABEL, ECO_ROUTE_ATTEMPT, ECO_ROUTE_DB, ECO_ROUTE_STOPPED_PINS,
+# ECO_ROUTE_END_ITERATION (0 for the router's own limit), ECO_OUT, FILL_CELLS, FLOW_HOME,
+# MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER.
 
-set label "Top r2 ECO route"
+set label $::env(ECO_ROUTE_LABEL)
 set attempt $::env(ECO_ROUTE_ATTEMPT)
 
 # Read the globally routed top
@@ -25,7 +36,7 @@ puts "$label: attempt $attempt on [file tail $::env(ECO_ROUTE_DB)], [unrouted_ne
 global_route -start_incremental
 
 # Open frozen wires that would stop the router at a worker edge
-source [file dirname [info script]]/../flow/common/worker_edge_wires.tcl
+source [file dirname [info script]]/worker_edge_wires.tcl
 set opened [open_worker_edge_wires $block $label]
 
 # Open the nets of pins that stopped earlier attempts
@@ -53,10 +64,15 @@ puts "$label: [unrouted_nets $block] signal nets without a wire before the detai
 
 # Route the open nets in detail
 # Nets that keep their wires are left alone in the router's first passes, so only the open nets
-# are routed while the frozen wiring stays in place.
+# are routed while the frozen wiring stays in place. The iteration limit, where one is given, is
+# the flow's own, for the same reason: a last marker in a dense band can hold for dozens of
+# iterations at minutes each.
+set route_args [list -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt -verbose 1]
+if { $::env(ECO_ROUTE_END_ITERATION) > 0 } {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+}
 set start [clock seconds]
-set failed [catch { tee -variable route_log \
-  [list detailed_route -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt -verbose 1] } message]
+set failed [catch { tee -variable route_log [list detailed_route {*}$route_args] } message]
 
 # Record the pins without an access point
 # The router can still stop on a pin whose access points all lie outside the worker that holds its
