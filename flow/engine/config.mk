@@ -124,6 +124,9 @@ export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/post_global_route_layers.tcl
 # minutes an iteration. The router stops after 20, and the routed ECO stage routes the nets of its
 # last violations again (make engine-eco-route), with the same limit.
 export DETAILED_ROUTE_END_ITERATION = 20
+# Grid vias whose cuts stick out of their own metal, at strap ends that barely overlap a crossing
+# strap, are removed before detailed routing (flow/engine/pdn.tcl, slice grid).
+export PRE_DETAIL_ROUTE_TCL = $(ENGINE_FLOW)/grid_via_cleanup.tcl
 
 # Final
 # The slice's layout is the one that its sign-off configuration names, and its register files have

@@ -32,15 +32,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # over them, so that every M7 strap takes the current straight up through stacked vias. A comb of
 # eight M7 pairs runs over the slice's centre, where the drop analysis puts its current, and
 # pairs every 10.8 um cover the rest.
-# The core grid keeps 0.2 um clear of each slice's west and east edges. Without the halo pdngen ended
-# the core's M8 straps 0.031 um from the slice grid's M8 pairs where a V8 landing widened a strap
-# end at the west edge of u_slice2, which broke the M8 spacing and the V8 enclosure rules (top
-# routes 3 and 4). A halo of 0.5 um ended the M8 straps east of u_slice2 and u_slice3 at
-# x = 290.21 um, inside the M9 strap from 290.04 to 290.50 um (offset 0.6 um, pitch 2.16 um), and
-# the V8 array at that crossing stuck out of the M8 end (51 V8.AUX.1 markers, top route 5). With
-# 0.2 um every end of an M8 strap at a slice edge lies between two M9 straps, at least 0.036 um
-# clear of each, for the slice columns at x = 6.048, 153.792, 301.536 and 449.28 um, 135.918 um
-# wide. Both grids still meet on M9.
+# The core grid keeps 0.2 um clear of each slice's west and east edges, and pdngen ends its M8
+# straps 0.24 um from them. Without the halo pdngen ended the core's M8 straps 0.031 um from the
+# slice grid's M8 pairs where a V8 landing widened a strap end at the west edge of u_slice2, which
+# broke the M8 spacing and the V8 enclosure rules (top routes 3 and 4). Where such an M8 end falls
+# a few tens of nanometres inside an M9 strap, pdngen puts a via whose cuts are wider than the
+# overlap (V8.AUX.1: with a halo of 0.5 um east of u_slice2 and u_slice3 in top route 5, with
+# 0.2 um west of u_slice0 and u_slice1); no halo keeps all eight ends clear of the M9 straps, whose
+# pitch is 1.08 um, so flow/engine/grid_via_cleanup.tcl removes those vias before detailed
+# routing. Both grids still meet on M9.
 define_pdn_grid -macro -cells transit_slice -name slice -voltage_domains CORE -halo {0.2 0 0.2 0}
 add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.096 -pitch 1.28 -offset 62.839 \
   -number_of_straps 8 -starts_with POWER
