@@ -33,4 +33,5 @@ engine_eco_1          top      5f028d8        swap ECO    -55.84   -209      +8.
 engine_route_5        top      63350ef        GDS         -142.0   -1,263    +2.7      0          18     5,762
 drc_draws             slice    6e43a97        drc seeds   --       --        --        --         0      --
 engine_r2_1           top      9ed4a70        ECO, rev. 2 -86.2    -2,056    +3.4      --         ~240   --
+engine_route_6        top      3910e1f        GDS         -73.9    -1,010    +3.15     0          19     --
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

@@ -9,7 +9,7 @@ they could have been counted has drained. A slice holds its buckets, a four-way 
 a two-way spill tier in seven 128x64 SRAM macros, and a 32-entry pending-insert queue. The top
 counts live connections per version, retires drained versions and holds the APB registers.
 
-![Routed top, top route 5](runs/images/engine_route_5.png)
+![Routed top, top route 6](runs/images/engine_route_6.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review findings with their fixes in `doc/design_review.rst`, and the
@@ -19,10 +19,10 @@ are recorded in `runs/`.
 ## Status
 
 The engine is not signed off, and release 1.0 is not declared. Figures below are from the runs
-named: top route 5 (flow of commit 63350ef, its `signoff run` at commit 63350ef with the
-repository's later records), top route 4 (flow of commit 384af99), top swap ECO 1 (commit
-5f028d8), slice revision 2 (commit d153d87) and slice route 4 rebuilt from an empty build
-folder; each run record names its own commit.
+named: top route 6 (flow of commit 3910e1f, its `signoff run` at commit 3910e1f), top route 5
+(commit 63350ef), top route 4 (flow of commit 384af99), top swap ECO 1 (commit 5f028d8), slice
+revision 2 and slice route 4, both rebuilt from an empty build folder on a new machine in the
+session of top route 6 and passed again; each run record names its own commit.
 
 RTL freeze is declared at commit f730f68. The die outlines are `transit_slice` 135.918 x 75.87 um
 and `transit_engine` 591.624 x 206.82 um. Later RTL changes need a reason from a report, a
@@ -35,11 +35,11 @@ Closed:
 - The slice in both revisions: a whole `signoff run` ends in SIGNOFF PASS for revision 1 (slice
   route 4, rebuilt and passed again) and for revision 2 (slice revision 2, an ECO of 349 flavor
   swaps for the later request budget, with the frozen table passing).
-- At the top (top route 5): hold in every mode and corner, clock slew and port-register skew
-  (the row gates up to ICGx8DC), static IR drop within the top's 1.5% share, capacitance, and
-  cell counts (37,423 at the top, 224,071 in all, SLVT 24.3% at the top). Top route 4 also had 0
-  router violations, scan shift through all 11 chains, the floorplan check, and flat timing in
-  every mode and corner but one.
+- At the top (top route 6): hold in every mode and corner, static IR drop within the top's 1.5%
+  share, equivalence, gate-level simulation, placement, grid and macros. Top route 5 also met
+  clock slew and port-register skew and the cell counts (37,423 at the top, 224,071 in all, SLVT
+  24.3% at the top); top route 4 had 0 router violations, scan shift through all 11 chains and
+  flat timing in every mode and corner but one. The floorplan check passes on top route 6.
 - The own checks (reset X, latency, saturation, cells and SLVT, floorplans, scan shift, flat
   timing, scan order, the revision 2 change limits), each seen to fail on a planted fault.
 - Two further drc draws (seeds 2 and 3) on the slice's release database: 0 violations in 36
@@ -47,21 +47,22 @@ Closed:
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Top setup at SS: -142.0 ps on the counter read, 38 endpoints and 1.263 ns in all (top route
-  5, against -149.7 ps, 117 endpoints and 3.97 ns in top route 4). Top route 5 opens M7 over the
-  slices to the global router (M8 in its range at zero capacity), so north-row nets now cross the
-  south slices, and repairs on a 1.2x wire estimate. The worst path is an AND3x1 left by
-  placement on a routed net of 27.1 fF. The swap ECO (`make engine-eco`, -55.8 ps on top route 4)
-  and the routed ECO stage with repair, written for such misses, were not run on top route 5.
-- Top slew over 0.32 ns on 1,188 pins (worst 1.23 ns) on long routed nets, with no repair after
-  routing (top route 5).
-- Top routing: 18 router markers in the counter band after the 20 iterations that the flow now
-  allows, among them one M2 short that lvs also reports. `make signoff` routes their nets again
-  in the routed ECO stage without repair, which was not run on top route 5.
-- Top drc: 56 markers in the windows drawn (top route 5). The M8 and V8 markers of top route 4
-  at the slice edges are gone with the channel grid 0.5 um off the slice edges, but 51 V8.AUX.1
-  markers (V8 not inside M8 and M9) appear at x = 290.27 um in the centre channel, cause not yet
-  found; the other 5 sit at the router's last markers.
+- Top setup at SS: -73.9 ps on the counter read, 57 endpoints and 1.01 ns in all (top route 6,
+  against -142.0 ps in top route 5). The routed ECO stage with repair (`make engine-eco-route`),
+  now an edit session and detailed-route sessions of their own, ran its edit on top route 6: 904
+  buffers for slew, 3 hold buffers, 101 row gates sized up, 907 cells added and 2,241 nets to
+  route again, for +10.5 ps setup and +11.5 ps hold on its own extracted estimate. Its
+  incremental detailed route did not finish within the working session, and the swap ECO was not
+  run on top route 6.
+- Top slew over 0.32 ns on 1,165 pins (worst 1.41 ns) and one load over its limit, on long routed
+  nets, with no repair after routing but the unfinished routed ECO (top route 6).
+- Top routing: 19 router markers in the counter band after the 20 iterations that the flow
+  allows, among them two shorts that lvs also reports (top route 6). The routed ECO stage routes
+  their nets again.
+- Top drc: the 51 V8.AUX.1 markers of top route 5 (V8 not inside M8 and M9) came from pdngen's
+  vias in slivers where a core M8 strap end falls a few tens of nanometres inside an M9 strap; the
+  flow now removes such grid vias before detailed routing (71 in top route 6). The drc figure of
+  top route 6 is in its run record.
 - Revision 2 of the top: the ECO (`make engine-eco-r2`) edits the routed top in one OpenROAD
   session and routes in sessions of its own, opening first the frozen wires that would stop the
   incremental router at a worker edge (DRT-1231). On top route 4's swap database it changes
@@ -69,10 +70,11 @@ Open, each in `signoff/pending` with its figure and cause:
   own estimate; its incremental detailed route came down from 20,787 violations after the
   first pass to about 240 at its 16th iteration, where it was stopped unfinished (top revision 2
   run 1), so there is no revision 2 sign-off of the top.
-- `make signoff` (which now runs the swap ECO and then the routed ECO on the router's last
-  violations after the top, and signs off variant `base_eco_reco`, the make variable
-  `ENGINE_RELEASE_VARIANT` that both top configurations follow) has not run as one command from
-  a clean checkout, and `make handoff` has built only the slice's two revisions.
+- `make signoff` (the swap ECO and then the routed ECO with repair after the top, signing off
+  variant `base_eco_reco`, the make variable `ENGINE_RELEASE_VARIANT` that both top
+  configurations follow) has not run to its end as one command: started from an empty build
+  folder on a new machine, it was stopped in the top's detailed routing for the grid fix above.
+  `make handoff` has built only the slice's two revisions.
 
 ## Targets and results
 
