@@ -89,6 +89,14 @@ the routed ECO below::
     PASS  clocks       16 of 16 items passed
     PASS  ir           2 of 2 items passed
 
+    OPEN  routing      4 of 10 items passed
+            the router's 19 markers (6 Lef58EolKeepOut, 2 Lef58SpacingEndOfLine, 9 M3 spacing, 2 shorts)
+
+The run had passed lock, placement, size, grid, structure, design, equiv, crossings, macros,
+parasitics, corners, coverage, bench, power, gatesim, constrained, exceptions, sdc and mutants
+as well, but drc, rtl, levels, goals and record had not finished after 40 minutes when the
+working session ended, so the run has no verdict and wrote no figures.
+
 Setup improved from -142.0 to -73.9 ps against top route 5 with the same placement and tree,
 from a different detailed route of the counter band; the worst path was not read. Hold, clock
 slew, port-register skew and IR drop pass.
@@ -116,8 +124,9 @@ their own. Its edit session (``7_eco_route.log``)::
     Top routed ECO: 7 routed nets opened at worker edges
 
 Legalization moved cells by 1.1 um on average and 157.9 um at most. The incremental global
-route of 1,962 nets was still running when the working session ended, so there is no database,
-detailed route or sign-off of the ECO yet.
+route of 1,962 nets was still running after 12 minutes when the stage was stopped, to leave the
+cores to the test command before the working session ended, so there is no database, detailed
+route or sign-off of the ECO yet.
 
 ![Top route 6](images/engine_route_6.png)
 

@@ -81,7 +81,7 @@ Open, each in `signoff/pending` with its figure and cause:
 | Target | Specification | Revision 1 | Revision 2 | Run |
 |---|---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | setup +4.18 ps, hold +7.9 ps (FF) | setup +2.88 ps, hold +7.9 ps (FF), `func_r2` | slice route 4 (rebuilt), slice revision 2, `signoff run` |
-| Core clock, top | 1.0 GHz at SS | setup -142.0 ps at SS (38 endpoints), hold +2.7 ps (FF), extracted; top route 4: flat -149.7 ps, -55.8 ps after the swap ECO (final report, not signed off) | not run | top route 5, `signoff run`; top route 4, flat timing; top swap ECO 1 |
+| Core clock, top | 1.0 GHz at SS | setup -73.9 ps at SS (57 endpoints), hold met, extracted; top route 4: flat -149.7 ps, -55.8 ps after the swap ECO (final report, not signed off) | not run | top route 6, `signoff run`; top route 4, flat timing; top swap ECO 1 |
 | Port budgets, top | requests 400 ps, results 450 ps (revision 2: 500, 550 ps) | results met; requests to `u_slice1` -141.8 ps flat at SS; `scan_out[9]` -4.9 ps in mode func | not run | top route 4 |
 | Port budgets, slice | requests 700 ps, results 600 ps (revision 2: requests 750 ps) | met | met | slice route 4, slice revision 2 |
 | APB clock | 100 MHz, asynchronous | crossings pass | -- | top route 4 |
@@ -89,8 +89,8 @@ Open, each in `signoff/pending` with its figure and cause:
 | Lookups per cycle | 1.0 | 1.000 | 1.000 | bench `+test=workload` |
 | Slice outline | about 1.8:1, 52% starting utilization, M1 to M6 | 135.918 x 75.87 um, 1.79:1 | frozen | slice route 4 |
 | Top outline | about 3:1, own logic at 56%, channels at most 12 um, M1 to M7 | 591.624 x 206.82 um, 2.86:1, channels 11.826 and 11.88 um | frozen | top route 4 |
-| Static IR drop | 0.5% in the slice, 1.5% in the top | slice 0.28%; top 0.61% (worst rail) | slice passes | slice route 4, top route 5 |
-| Clock slew | 60 ps | slice met; top 58.4 ps at TT, met | -- | top route 5 |
+| Static IR drop | 0.5% in the slice, 1.5% in the top | slice 0.28%; top 0.61% (worst rail) | slice passes | slice route 4, top route 5; top route 6 passes |
+| Clock slew | 60 ps | slice met; top 58.4 ps at TT, met | -- | top route 5; top route 6 passes |
 | SLVT share | at most 35% a level | slice 6.6%, top 24.3%, 9.6% in all | slice 1.5% of cells swapped | `make check-cells`, top route 5 |
 | Cells | 24,000 a slice, 35,000 top, 209,000 in all | 23,331 a slice, 37,423 top, 224,071 in all | slice 349 resized of 23,338 (1.50%, limit 3%); top 1,242 of 36,717 (3.38%, limit 12%) on its own count, route not finished | `make check-cells` on top route 5, `make check-eco-r2`, top revision 2 ECO log |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | top 29/30, 20/20; slice 30/30, 20/20 | same RTL | `make function` |
