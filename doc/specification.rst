@@ -650,6 +650,18 @@ result outputs                    600 ps       600 ps
 every other input and output      500 ps       500 ps
 ================================= ============ ============
 
+The slice's timing views give each input pin one setup and one hold value, measured with a sharp
+edge at the pin, and a maximum transition of 80 ps. They hold only while the top drives every slice
+pin within that limit: a slower edge delays the slice's first buffer behind the pin by more than
+the view counts, and the top's own timing with the views then reads better than the routed
+hierarchy. In top route 6 the request net to ``u_slice1``'s ``req_data[97]`` ran 298 um for 98 um
+between its ends and brought a 0.65 ns edge to the pin. The top's sign-off timing with the views
+read -53.4 ps on that path and flat timing of the hierarchy -166.3 ps; the 113 ps between them is
+what the slow edge adds in the slice's first buffer behind the pin (about 120 ps where a sharp edge
+takes 30 to 40 ps), which the view's single value does not count. The 80 ps limit at the slice pins
+is therefore part of the top's timing closure, as a design rule that the top's repairs serve, and
+flat timing of the routed hierarchy is the check that it holds.
+
 ============================================ ============ ============
 Top result register to pin                   Revision 1   Revision 2
 ============================================ ============ ============

@@ -13,6 +13,9 @@ the worst of all corners). Slice revision 2 is the ECO on slice route 4's rebuil
 ``func_r2``. Top swap ECO 1 gives the final report's extracted figures on top route 4. Further drc draws are
 two more drc samples of the slice's release database. Top revision 2 run 1 gives its edit
 session's estimate in mode ``func_r2`` and the router's count when it was stopped unfinished.
+Top swap ECO 2 gives its ``signoff run`` (the release variant ``base_eco``), and top routed ECO 1
+the final report's extracted figures, its incremental global route's overflow and the router's
+markers at its 20th iteration.
 
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
 Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
@@ -34,4 +37,6 @@ engine_route_5        top      63350ef        GDS         -142.0   -1,263    +2.
 drc_draws             slice    6e43a97        drc seeds   --       --        --        --         0      --
 engine_r2_1           top      9ed4a70        ECO, rev. 2 -86.2    -2,056    +3.4      --         ~240   --
 engine_route_6        top      3910e1f        GDS         -73.9    -1,010    +3.15     0          19     --
+engine_eco_2          top      b4f9936        swap ECO    -33.7    -108.9    +3.15     --         19     5,762
+engine_reco_1         top      b4f9936        routed ECO  -700.19  -137,266  --        96         10     --
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

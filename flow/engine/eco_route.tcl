@@ -9,8 +9,8 @@
 # their own (make engine-eco-route).
 #
 # Inputs (environment): ECO_DB, ECO_SPEF, ECO_SDC, ECO_LIBS_SS, ECO_LIBS_FF, ECO_DRC_REPORT,
-# ECO_DRC_REQUIRED, ECO_REPAIR, ECO_ROUTE_DB, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, FLOW_HOME,
-# PLATFORM_DIR, MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER.
+# ECO_DRC_REQUIRED, ECO_REPAIR, ECO_ROUTE_DB, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, DONT_USE_CELLS,
+# FLOW_HOME, PLATFORM_DIR, MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set label "Top routed ECO"
@@ -49,9 +49,16 @@ foreach {corner suffix} {slow SS fast FF} {
 }
 
 # Read the routed top and its parasitics
+# The repairs keep to the flow's cells: without the don't-use list, top routed ECO 1 took HB1xp67
+# delay cells for 742 of its 900 slew repeaters. The whole top is estimated at placement before the
+# extraction is read, so that the nets that the repairs make get a placement estimate; without it
+# the resizer had no parasitics for them (EST-0027, wire load models, that is no wire), and the
+# repeaters it judged on that drove up to 77 fF once routed (top routed ECO 1, setup -700.2 ps).
 read_db $::env(ECO_DB)
+set_dont_use $::env(DONT_USE_CELLS)
 source [file dirname [info script]]/layer_rc.tcl
 source $platform/fastroute.tcl
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 set ::clock_tree_built 1

@@ -157,7 +157,9 @@ engine-eco:
 # then their detailed route and fill in sessions of their own (flow/common/incremental_route.tcl),
 # and the final report and the GDS, in a variant of their own. A detailed route that stops on a pin
 # without an access point (DRT-1231) records the pin and ends with status 3; the next attempt opens
-# that pin's net too.
+# that pin's net too. The stage is not part of make signoff: its first full run (top routed ECO 1)
+# repaired without the don't-use list and without parasitics on its new nets, and took setup from
+# -35.6 to -700.2 ps; both are corrected in flow/engine/eco_route.tcl and not yet run again.
 ENGINE_ROUTE_ECO_VARIANT ?= $(ENGINE_VARIANT)_reco
 ENGINE_ROUTE_ECO_RESULTS := $(ENGINE_WORK)/results/asap7/transit_engine/$(ENGINE_ROUTE_ECO_VARIANT)
 ENGINE_ROUTE_ECO_LOGS := $(ENGINE_WORK)/logs/asap7/transit_engine/$(ENGINE_ROUTE_ECO_VARIANT)
@@ -192,7 +194,7 @@ engine-eco-route:
 		ECO_LIBS_SS=$(ENGINE_VIEWS)/transit_slice_SS.lib ECO_LIBS_FF=$(ENGINE_VIEWS)/transit_slice_FF.lib \
 		ECO_DRC_REPORT=$(ENGINE_ROUTE_ECO_DRC_REPORT) ECO_DRC_REQUIRED=$(ENGINE_ROUTE_ECO_DRC_REQUIRED) ECO_REPAIR=$(ENGINE_ROUTE_ECO_REPAIR) \
 		ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+		DONT_USE_CELLS='$(ENGINE_DONT_USE)' MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 		openroad -exit -no_splash -threads $(ENGINE_CORES) flow/engine/eco_route.tcl 2>&1 | tee $(ENGINE_ROUTE_ECO_LOGS)/7_eco_route.log; \
 		test $${PIPESTATUS[0]} -eq 0
 	cd $(ENGINE_ROOT) && for attempt in $(ENGINE_ROUTE_ECO_ATTEMPTS); do \
