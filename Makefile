@@ -57,6 +57,8 @@ signoff: check-release-variant
 	$(MAKE) slice-views SLICE_VARIANT=$(SLICE_RELEASE_VARIANT)_eco SLICE_VIEWS_DEPS=
 	$(MAKE) engine-finish
 	$(MAKE) engine-eco
+	$(MAKE) engine-eco-route ENGINE_VARIANT=base_eco ENGINE_ROUTE_ECO_VARIANT=base_eco_drc ENGINE_ROUTE_ECO_REPAIR=0 \
+		ENGINE_ROUTE_ECO_DRC_REPORT=$(ENGINE_WORK)/reports/asap7/transit_engine/base/5_route_drc.rpt
 	signoff run signoff/transit_slice.toml -j 8 --out build/signoff/transit_slice
 	signoff run signoff/transit_engine.toml -j 8 --out build/signoff/transit_engine
 	$(MAKE) -k check-reset-unknown check-latency check-saturation check-cells check-scan-shift flat-timing \

@@ -3,8 +3,10 @@ Top swap ECO 2
 
 Level ``transit_engine``, ``make engine-eco ENGINE_VARIANT=base`` (12 threads, flow of commit
 b4f9936) on the routed database of top route 6, with the slice views of the rebuilt slice route 4.
-Its variant ``base_eco`` is the release variant of the top (``ENGINE_RELEASE_VARIANT``), since the
-routed ECO with repair made the top worse (top routed ECO 1).
+Its variant ``base_eco`` was the release variant of the top (``ENGINE_RELEASE_VARIANT``) at
+commit dcdc5b5, since the routed ECO with repair made the top worse (top routed ECO 1); top
+reroute 1 then routed the nets of the router's last markers again on it, into the release
+variant ``base_eco_drc``.
 
 Swap ECO
 --------

@@ -6,8 +6,7 @@ ENGINE_ROUTE_ECO_DRC_REPORT=.../base/5_route_drc.rpt`` (12 threads, flow of comm
 top swap ECO 2 (variant ``base_eco``, top route 6 with its flavor swaps). It is the first run of
 the routed ECO stage with repair to its end: edit session, incremental global route, detailed
 route, fill, the flow's final report and GDS (variant ``base_eco_reco``). The stage made the top
-much worse, and it was taken out of ``make signoff``; the release variant of the top is
-``base_eco`` (top swap ECO 2).
+much worse, and ``make signoff`` now runs the stage only without repair (top reroute 1).
 
 Edit session
 ------------

@@ -15,7 +15,8 @@ two more drc samples of the slice's release database. Top revision 2 run 1 gives
 session's estimate in mode ``func_r2`` and the router's count when it was stopped unfinished.
 Top swap ECO 2 gives its ``signoff run`` (the release variant ``base_eco``), and top routed ECO 1
 the final report's extracted figures, its incremental global route's overflow and the router's
-markers at its 20th iteration.
+markers at its 20th iteration. Top reroute 1 gives its ``signoff run`` (the release variant
+``base_eco_drc``).
 
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
 Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
@@ -39,4 +40,5 @@ engine_r2_1           top      9ed4a70        ECO, rev. 2 -86.2    -2,056    +3.
 engine_route_6        top      3910e1f        GDS         -73.9    -1,010    +3.15     0          19     --
 engine_eco_2          top      b4f9936        swap ECO    -33.7    -108.9    +3.15     --         19     5,762
 engine_reco_1         top      b4f9936        routed ECO  -700.19  -137,266  --        96         10     --
+engine_reroute_1      top      dcdc5b5        reroute     -33.9    -109.2    +3.06     --         0      5,762
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

@@ -6,14 +6,14 @@ transit_engine,core_area_um2,122040
 transit_engine,die_area_um2,122360
 transit_engine,excepted_endpoints,422
 transit_engine,exceptions,20
-transit_engine,hold_slack_ns,0.003152
+transit_engine,hold_slack_ns,0.003061
 transit_engine,max_delays_ns,2.5
 transit_engine,period_ns,1
 transit_engine,power_mw,498.147
-transit_engine,setup_slack_ns,-0.033726
+transit_engine,setup_slack_ns,-0.033938
 transit_engine,synth_cells,29853
 transit_engine,timed_endpoints,23536
-transit_engine,wire_length_um,770854
+transit_engine,wire_length_um,770822
 transit_slice,bench_cycles,36349
 transit_slice,bench_lookups_per_cycle,1
 transit_slice,cell_area_um2,3629.92

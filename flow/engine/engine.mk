@@ -157,9 +157,11 @@ engine-eco:
 # then their detailed route and fill in sessions of their own (flow/common/incremental_route.tcl),
 # and the final report and the GDS, in a variant of their own. A detailed route that stops on a pin
 # without an access point (DRT-1231) records the pin and ends with status 3; the next attempt opens
-# that pin's net too. The stage is not part of make signoff: its first full run (top routed ECO 1)
-# repaired without the don't-use list and without parasitics on its new nets, and took setup from
-# -35.6 to -700.2 ps; both are corrected in flow/engine/eco_route.tcl and not yet run again.
+# that pin's net too. make signoff runs it without repair (ENGINE_ROUTE_ECO_REPAIR=0), which routes
+# again only the nets of the router's last violations (top reroute 1: 19 markers to 0). With repair
+# it is not part of make signoff: its first full run (top routed ECO 1) repaired without the
+# don't-use list and without parasitics on its new nets, and took setup from -35.6 to -700.2 ps;
+# both are corrected in flow/engine/eco_route.tcl, and the repair has not run again.
 ENGINE_ROUTE_ECO_VARIANT ?= $(ENGINE_VARIANT)_reco
 ENGINE_ROUTE_ECO_RESULTS := $(ENGINE_WORK)/results/asap7/transit_engine/$(ENGINE_ROUTE_ECO_VARIANT)
 ENGINE_ROUTE_ECO_LOGS := $(ENGINE_WORK)/logs/asap7/transit_engine/$(ENGINE_ROUTE_ECO_VARIANT)
