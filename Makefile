@@ -59,11 +59,13 @@ signoff: check-release-variant
 	$(MAKE) engine-eco
 	$(MAKE) engine-eco-route ENGINE_VARIANT=base_eco ENGINE_ROUTE_ECO_VARIANT=base_eco_drc ENGINE_ROUTE_ECO_REPAIR=0 \
 		ENGINE_ROUTE_ECO_DRC_REPORT=$(ENGINE_WORK)/reports/asap7/transit_engine/base/5_route_drc.rpt
+	$(MAKE) engine-eco ENGINE_VARIANT=base_eco_drc
 	signoff run signoff/transit_slice.toml -j 8 --out build/signoff/transit_slice
 	signoff run signoff/transit_engine.toml -j 8 --out build/signoff/transit_engine
 	$(MAKE) -k check-reset-unknown check-latency check-saturation check-cells check-scan-shift flat-timing \
 		slice-check-floorplan engine-check-floorplan SLICE_VARIANT=$(SLICE_RELEASE_VARIANT) \
-		CELLS_SLICE_DB=build/transit_slice/results/asap7/transit_slice/$(SLICE_RELEASE_VARIANT)_eco/6_final.odb
+		CELLS_SLICE_DB=build/transit_slice/results/asap7/transit_slice/$(SLICE_RELEASE_VARIANT)_eco/6_final.odb \
+		CELLS_ENGINE_DB=build/transit_engine/results/asap7/transit_engine/$(ENGINE_RELEASE_VARIANT)/6_final.odb
 	$(MAKE) signoff-r2
 	$(MAKE) handoff
 

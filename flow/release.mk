@@ -7,8 +7,10 @@ SLICE_RELEASE_VARIANT := release
 # Release variant of the top
 # The top is routed in variant base, takes its flavor swaps in base_eco (make engine-eco), and has
 # the nets of the router's last violations routed again, with no cell changed, in base_eco_drc
-# (make engine-eco-route with ENGINE_ROUTE_ECO_REPAIR=0, top reroute 1). The routed ECO with repair
+# (make engine-eco-route with ENGINE_ROUTE_ECO_REPAIR=0, top reroute 1). The swap ECO then runs
+# once more on that database, in base_eco_drc_eco, where it also gives back the surplus delay of
+# hold buffers on setup misses (top swap ECO 3). The routed ECO with repair
 # is not part of the release: on top route 6 it took setup from -35.6 to -700.2 ps (top routed
 # ECO 1). Both top sign-off configurations name the release variant, and check-release-variant
 # holds them to it.
-ENGINE_RELEASE_VARIANT := base_eco_drc
+ENGINE_RELEASE_VARIANT := base_eco_drc_eco

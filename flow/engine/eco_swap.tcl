@@ -165,6 +165,85 @@ for { set round 0 } { $round < 200 && [worst_slack_at min fast] < $hold_floor } 
   }
 }
 
+# Give back the surplus delay of hold buffers on setup misses
+# The flow's hold repair put its delay cells (HB1xp67 to HB4xp67) in before routing. On the routed
+# top some of them sit on setup misses with hold slack to spare on every path through them: the
+# bucket shadow's lookup result into read_stamp_q[1] missed setup by 33.9 ps at SS through three
+# HB4xp67_R of 355 ps, with 56 to 155 ps of hold slack through them at FF (top reroute 1). The
+# repair's don't-use list bars these cells, so the resizer's flavor move above never takes them.
+# Here each such cell steps to the next faster flavor of the same layout (R, L, SL), and a step
+# stands only while its miss gains, the worst setup stays at its target or its present slack, the
+# hold slack of every path through the cell keeps ECO_HOLD_THROUGH, and the worst hold keeps its
+# floor or its present slack.
+set hold_through $::env(ECO_HOLD_THROUGH)
+
+proc endpoint_setup { pin } {
+  set ends [find_timing_paths -to $pin -path_delay max -corner slow]
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+proc hold_through_cell { inst } {
+  set ends [find_timing_paths -through [get_pins -of_objects $inst -filter "direction==output"] \
+              -path_delay min -corner fast]
+  if { [llength $ends] == 0 } {
+    return 1e6
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+proc delay_cells_on_misses {} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -sort_by_slack \
+                      -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      if { [$pin is_top_level_port] || ![$pin is_driver] } {
+        continue
+      }
+      set inst [$pin instance]
+      set cell [[$inst liberty_cell] name]
+      if { [regexp {^HB[1-4]xp67_ASAP7_75t_(R|L)$} $cell] && [lsearch -exact -index 0 $cells $inst] < 0 } {
+        lappend cells [list $inst $cell [$path_end pin]]
+      }
+    }
+  }
+  return $cells
+}
+
+set delay_swaps 0
+set tried {}
+for { set round 0 } { $round < 100 } { incr round } {
+  set improved 0
+  foreach candidate [delay_cells_on_misses] {
+    lassign $candidate inst cell endpoint
+    if { [dict exists $tried "$inst $cell"] } {
+      continue
+    }
+    dict set tried "$inst $cell" 1
+    regexp {^(.*_ASAP7_75t_)(R|L)$} $cell -> stem flavor
+    set faster [expr { $flavor eq "R" ? "${stem}L" : "${stem}SL" }]
+    set setup_before [worst_slack_at max slow]
+    set hold_before [worst_slack_at min fast]
+    set end_before [endpoint_setup $endpoint]
+    swap_cell $inst $faster
+    set end_after [endpoint_setup $endpoint]
+    set through [hold_through_cell $inst]
+    if { $end_after <= $end_before + 0.5 || [worst_slack_at max slow] < min($setup_target, $setup_before)
+         || $through < $hold_through || [worst_slack_at min fast] < min($hold_floor, $hold_before) } {
+      swap_cell $inst $cell
+      continue
+    }
+    incr delay_swaps
+    set improved 1
+    puts [format "$label: %s %s to %s, %s %.1f to %.1f ps, hold through it %.1f ps" [get_full_name $inst] \
+      $cell $faster [get_full_name $endpoint] $end_before $end_after $through]
+    break
+  }
+  if { !$improved } {
+    break
+  }
+}
+puts "$label: $delay_swaps hold-buffer flavor steps on setup misses"
+
 # Count the changes
 set swapped 0
 foreach inst [$block getInsts] {

@@ -143,7 +143,7 @@ engine-eco:
 			ECO_DB=$(ENGINE_RESULTS)/6_final.odb ECO_SPEF=$(ENGINE_RESULTS)/6_final.spef \
 			ECO_SDC=constraints/transit_engine.sdc ECO_OUT=$(ENGINE_ECO_RESULTS)/6_1_fill.odb \
 			ECO_LIBS_SS=$(ENGINE_VIEWS)/transit_slice_SS.lib ECO_LIBS_FF=$(ENGINE_VIEWS)/transit_slice_FF.lib \
-			ECO_SETUP_TARGET=3 ECO_HOLD_FLOOR=3 FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+			ECO_SETUP_TARGET=3 ECO_HOLD_FLOOR=3 ECO_HOLD_THROUGH=10 FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 			DONT_USE_CELLS='$(ENGINE_DONT_USE)' MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 			openroad -exit -no_splash -threads $(ENGINE_CORES) flow/engine/eco_swap.tcl 2>&1 \
 			| tee $(ENGINE_ECO_LOGS)/7_eco_$$phase.log; \
