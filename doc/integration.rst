@@ -189,7 +189,7 @@ use M1 to M6, so M7 and above are free over it for its parent.
 The engine takes the 2% static drop a rail for itself, from its M9 pins to the cells and macro
 pins, shared as 1.5% in the top and 0.5% in each slice. The drop of your grid up to the M9 pins
 comes on top of it. The power at the workload and the drop of the latest run of each level are
-given in the run records (top reroute 1 and slice route 4 at present) and in the table of runs.
+given in the run records (top swap ECO 3 and slice route 4 at present) and in the table of runs.
 
 Scan
 ====

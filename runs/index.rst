@@ -15,8 +15,10 @@ two more drc samples of the slice's release database. Top revision 2 run 1 gives
 session's estimate in mode ``func_r2`` and the router's count when it was stopped unfinished.
 Top swap ECO 2 gives its ``signoff run`` (the release variant ``base_eco``), and top routed ECO 1
 the final report's extracted figures, its incremental global route's overflow and the router's
-markers at its 20th iteration. Top reroute 1 gives its ``signoff run`` (the release variant
-``base_eco_drc``).
+markers at its 20th iteration. Top reroute 1 gives its ``signoff run`` (then the release variant,
+``base_eco_drc``), and top swap ECO 3 its ``signoff run`` (the release variant ``base_eco_drc_eco``).
+Top global-route probe 1 reads the global router's grid in top route 6's globally routed database
+and gives no slack.
 
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
 Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
@@ -41,4 +43,6 @@ engine_route_6        top      3910e1f        GDS         -73.9    -1,010    +3.
 engine_eco_2          top      b4f9936        swap ECO    -33.7    -108.9    +3.15     --         19     5,762
 engine_reco_1         top      b4f9936        routed ECO  -700.19  -137,266  --        96         10     --
 engine_reroute_1      top      dcdc5b5        reroute     -33.9    -109.2    +3.06     --         0      5,762
+engine_grt_probe_1    top      af8510e        GRT probe   --       --        --        0          --     --
+engine_eco_3          top      af8510e        swap ECO    -32.2    -51.1     +3.06     --         0      5,762
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

@@ -9,7 +9,7 @@ they could have been counted has drained. A slice holds its buckets, a four-way 
 a two-way spill tier in seven 128x64 SRAM macros, and a 32-entry pending-insert queue. The top
 counts live connections per version, retires drained versions and holds the APB registers.
 
-![Routed top, top route 6 (the layout of the release variant, top reroute 1, but for 25 nets)](runs/images/engine_route_6.png)
+![Routed top, top route 6 (the layout of the release variant, top swap ECO 3, but for the 25 nets that top reroute 1 routed again; the ECOs' flavor swaps change no shape)](runs/images/engine_route_6.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review findings with their fixes in `doc/design_review.rst`, and the
@@ -19,10 +19,11 @@ are recorded in `runs/`.
 ## Status
 
 The engine is not signed off, and release 1.0 is not declared. Figures below are from the runs
-named: top reroute 1 (the release variant of the top, `base_eco_drc`: top route 6 with 43 flavor
-swaps in top swap ECO 2 and the nets of the router's last markers routed again; scripts of commit
-dcdc5b5, its `signoff run` and own checks at commit 0943df8 with the release variant switched to
-it), top swap ECO 2 and top routed ECO 1 (commit b4f9936), top route 6 (flow of commit
+named: top swap ECO 3 (the release variant of the top, `base_eco_drc_eco`: top route 6 with 43
+flavor swaps in top swap ECO 2, the nets of the router's last markers routed again in top reroute
+1, and 7 more flavor swaps, 4 of them on hold buffers; its `signoff run` and own checks at commit
+af8510e), top global-route probe 1 (commit af8510e), top reroute 1 (scripts of commit dcdc5b5,
+signed off at commit 0943df8), top swap ECO 2 and top routed ECO 1 (commit b4f9936), top route 6 (flow of commit
 3910e1f), top route 5 (commit 63350ef), top route 4 (flow of commit 384af99), slice revision 2
 and slice route 4, both rebuilt from an empty build folder in the session of top route 6 and
 passed again; each run record names its own commit.
@@ -38,11 +39,14 @@ Closed:
 - The slice in both revisions: a whole `signoff run` ends in SIGNOFF PASS for revision 1 (slice
   route 4, rebuilt and passed again) and for revision 2 (slice revision 2, an ECO of 349 flavor
   swaps for the later request budget, with the frozen table passing).
-- At the top (top reroute 1): routing with 0 router markers, lvs (traced, no shorts or opens),
+- At the top (top swap ECO 3): routing with 0 router markers, lvs (traced, no shorts or opens),
   hold in every mode and corner (+3.06 ps), clock slew and port-register skew, static IR drop
   within the top's 1.5% share, equivalence, gate-level simulation, mutants, placement, grid,
   macros, the levels' budgets and the die-area goals. The V8.AUX.1 markers of top route 5 are
   gone from the drc check.
+- The bucket shadow's lookup result, the worst path of top reroute 1 (-33.9 ps): its three
+  hold buffers had 56 to 155 ps of hold to spare on the routed top, and the swap ECO now steps
+  such cells to a faster flavor (top swap ECO 3); its three endpoints pass by 17.6 to 21.0 ps.
 - The own checks on the release databases: cell counts (37,423 at the top, 224,071 in all, SLVT
   24.5% at the top), scan shift through all 11 chains, the floorplan check, and flat timing in
   every mode and corner but func at SS. Each own check is seen to fail on a planted fault.
@@ -51,13 +55,16 @@ Closed:
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Top setup at SS: -33.9 ps on the bucket shadow's lookup result, 7 endpoints and 109.2 ps in
-  all (top reroute 1; -73.9 ps in top route 6 before the swaps of top swap ECO 2). The path
-  carries three hold buffers of the flow's hold repair (355 ps).
-- Top slew over 0.32 ns on 1,162 pins (worst 1.41 ns) and one load over its limit. The long nets
+- Top setup at SS: -32.2 ps on the request net to `u_slice1/req_data[97]`, 3 endpoints and 51.1
+  ps in all (top swap ECO 3; -33.9 ps in top reroute 1, -73.9 ps in top route 6).
+- Top slew over 0.32 ns on 1,160 pins (worst 1.41 ns) and one load over its limit. The long nets
   come from the global route: 371 of the 516 request nets to the north slices run round the south
   slices through the channels instead of over them on M7 (298 um of wire for 98 um between the
-  ends on one of them), and the cause is not yet found.
+  ends on one of them, the worst setup path). Top global-route probe 1 read the router's own grid:
+  M7 over the slices keeps 514 to 820 free tracks on each cut, but it is the only vertical layer
+  there, with about 3 free tracks a gcell column against about 25 in the channel between the
+  rows, so the router's rip-up cost most likely sends the nets round; that is not yet proven net
+  by net, and the fix needs a new global and detailed route of the top.
 - Flat timing of the hierarchy at SS in mode func: -140.7 ps into the north slices and -19.0 ps
   out of `u_slice7`. The gap to the top's own run is the slow edges at slice pins whose views hold
   for 80 ps (specification, Port budgets), from the same detours.
@@ -66,8 +73,8 @@ Open, each in `signoff/pending` with its figure and cause:
   so 742 of its 900 repeaters were HB1xp67 delay cells, and with no parasitics on its new nets.
   Both are corrected in its script and not run again, and `make signoff` runs the stage only
   without repair (top reroute 1, which cleared the router's 19 markers and both shorts).
-- Top drc: one V1.S.2 marker in the bucket shadow in the drc check's 252 windows (top reroute
-  1); no further draw of the top has finished.
+- Top drc: one V1.S.2 marker in the bucket shadow in the drc check's 252 windows (top swap ECO
+  3, as in top reroute 1).
 - Revision 2 of the top: on the swap ECO's database (the cells of the release variant) its ECO
   changes 1,190 of 37,431 top cells (3.18%, limit 12%) and brings the result ports to +10.2 ps on
   its own estimate; its detailed route was stopped in the first pass, so there is no database or
@@ -81,18 +88,18 @@ Open, each in `signoff/pending` with its figure and cause:
 | Target | Specification | Revision 1 | Revision 2 | Run |
 |---|---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | setup +4.18 ps, hold +7.9 ps (FF) | setup +2.88 ps, hold +7.9 ps (FF), `func_r2` | slice route 4 (rebuilt), slice revision 2, `signoff run` |
-| Core clock, top | 1.0 GHz at SS | setup -33.9 ps at SS (7 endpoints, 109.2 ps in all), hold +3.06 ps, extracted; flat -140.7 ps in mode func at SS, met elsewhere | not run | top reroute 1, `signoff run` and `make flat-timing` |
-| Port budgets, top | requests 400 ps, results 450 ps (revision 2: 500, 550 ps) | results met; requests to `u_slice1` -32.2 ps with the slice views (top swap ECO 2), -140.7 ps flat at SS | result ports +10.2 ps on the ECO's own estimate, not routed | top swap ECO 2, top reroute 1; top revision 2 ECO log |
+| Core clock, top | 1.0 GHz at SS | setup -32.2 ps at SS (3 endpoints, 51.1 ps in all), hold +3.06 ps, extracted; flat -140.7 ps in mode func at SS, met elsewhere | not run | top swap ECO 3, `signoff run` and `make flat-timing` |
+| Port budgets, top | requests 400 ps, results 450 ps (revision 2: 500, 550 ps) | results met; requests to `u_slice1` -32.2 ps with the slice views (top swap ECO 3), -140.7 ps flat at SS | result ports +10.2 ps on the ECO's own estimate, not routed | top swap ECO 2, top reroute 1; top revision 2 ECO log |
 | Port budgets, slice | requests 700 ps, results 600 ps (revision 2: requests 750 ps) | met | met | slice route 4, slice revision 2 |
 | APB clock | 100 MHz, asynchronous | crossings pass | -- | top route 4 |
 | Result latency | at most 8 cycles | 6 cycles on every pipeline | unchanged (no register added) | `make check-latency` |
 | Lookups per cycle | 1.0 | 1.000 | 1.000 | bench `+test=workload` |
 | Slice outline | about 1.8:1, 52% starting utilization, M1 to M6 | 135.918 x 75.87 um, 1.79:1 | frozen | slice route 4 |
 | Top outline | about 3:1, own logic at 56%, channels at most 12 um, M1 to M7 | 591.624 x 206.82 um, 2.86:1, channels 11.826 and 11.88 um | frozen | top route 4 |
-| Static IR drop | 0.5% in the slice, 1.5% in the top | slice 0.28%; top 0.61% (VSS; VDD 0.46%) | slice passes | slice route 4; top reroute 1, `signoff run` |
-| Clock slew | 60 ps | slice met; top met | -- | slice route 4; top reroute 1, `signoff run` (top route 5: 58.4 ps at TT) |
-| SLVT share | at most 35% a level | slice 6.6%, top 24.5%, 9.6% in all | slice 1.5% of cells swapped | `make check-cells`, top swap ECO 2 |
-| Cells | 24,000 a slice, 35,000 top, 209,000 in all | 23,331 a slice, 37,423 top, 224,071 in all | slice 349 resized of 23,338 (1.50%, limit 3%); top 1,190 of 37,431 (3.18%, limit 12%) on its own count, route not finished | `make check-cells` on top swap ECO 2, `make check-eco-r2`, top revision 2 ECO log |
+| Static IR drop | 0.5% in the slice, 1.5% in the top | slice 0.28%; top 0.61% (VSS; VDD 0.46%) | slice passes | slice route 4; top swap ECO 3, `signoff run` |
+| Clock slew | 60 ps | slice met; top met | -- | slice route 4; top swap ECO 3, `signoff run` (top route 5: 58.4 ps at TT) |
+| SLVT share | at most 35% a level | slice 6.6%, top 24.5%, 9.6% in all | slice 1.5% of cells swapped | `make check-cells`, top swap ECO 3 |
+| Cells | 24,000 a slice, 35,000 top, 209,000 in all | 23,331 a slice, 37,423 top, 224,071 in all | slice 349 resized of 23,338 (1.50%, limit 3%); top 1,190 of 37,431 (3.18%, limit 12%) on its own count, route not finished | `make check-cells` on top swap ECO 3, `make check-eco-r2`, top revision 2 ECO log |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | top 29/30, 20/20; slice 30/30, 20/20 | same RTL | `make function` |
 
 ## Verification
