@@ -64,12 +64,42 @@ request nets, which all start in the congested strip, are ripped up there and re
 that makes a run of 200 um through the west or column channels and along the row channel cheaper
 than 76 um over a south slice. That would also explain the earlier probe (top route 6 without
 resistance-aware layer assignment: 380 of 516 without an M7 guide over a south slice), since layer
-assignment comes after the two-dimensional route. The rip-up is not traced net by net here, so
-this remains the likely cause, not a proven one.
+assignment comes after the two-dimensional route. The rip-up is not traced net by net here; the
+trial below tests the inference by changing the capacities alone.
 
-Fixes that follow from it, none of them run yet: take the channels' vertical capacity down to what
-their own nets need (region adjustments on M3, M5 and M7 in the west and column channels), so that
-the over-slice route is the cheaper one; remove the M7 usage over the slices that the guides do
-not explain, once it is found; or give the request nets M7 routes of their own over the south
-slices before the rest is routed. Each needs a new global and detailed route of the top (about 4.5
-hours here, with its ECO stages), judged first at global route with this script.
+Trial at global route
+---------------------
+
+``make engine-grt-channel-trial ENGINE_CORES=3 ENGINE_CHANNEL_TRIAL_MODE=...``
+(``flow/engine/grt_channel_trial.tcl``) routes a copy of top route 6's built tree
+(``base/4_cts.odb``) globally as the flow prepares it, without timing, and reports it with the
+script above. Mode ``none`` changes nothing and is the reference; ``m7`` gives M7 its whole
+capacity (the platform takes a quarter of every layer); ``channels`` takes 80% of M3, M5 and M7
+away in the west, east and column channels above the strip; ``both`` does both. Three threads
+each, about 10 minutes each, 0 overflow in every mode:
+
+============ ============================= ==================== ==============================
+Mode         Request nets of the north     Total wirelength     M7 guides across the middle
+             slices with M7 over a south   (um)                 of the south slices
+             slice (of 516)
+============ ============================= ==================== ==============================
+none         138                           916,498              60, 83, 35, 87
+m7           415                           855,991              200, 245, 181, 249
+both         485                           800,406              242, 280, 287, 290
+============ ============================= ==================== ==============================
+
+Top route 6 itself (with timing, resistance-aware layers and critical nets first) had 145 and
+875,838 um. With both changes, 485 of the 516 request nets cross their south slice on M7, and the
+global route is 12.7% shorter than the reference, with no overflow; M7 at its whole capacity alone
+brings 415 of them over the slices. This confirms the diagnosis at
+global route: the detours come from the router's choice between the thin M7 over the slices and
+the wide channels, not from a lack of tracks, and they go away when the channels cost more and
+M7 keeps its tracks. The ``both`` row was first run with the script before its modes were added
+(the same changes), and gave the same figures.
+
+What follows: the flow's global route of the top should take the trial's changes
+(``flow/engine/pre_global_route.tcl``), after a check that the channels' own nets (the slices'
+clocks and resets, scan and the shadow's rows) still fit. That needs a new global and detailed
+route of the top and its ECO stages (about 4.5 hours here), which has not been run, so the release
+database still has the detours. The M7 usage over the slices that the guides do not explain is
+still not found.

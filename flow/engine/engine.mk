@@ -241,3 +241,23 @@ engine-grt-trial:
 	cp -p $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc $(ENGINE_RESULTS)/4_cts.odb \
 		$(ENGINE_RESULTS)/4_cts.sdc $(ENGINE_GRT_TRIAL_RESULTS)/
 	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_GRT_TRIAL_VARIANT) ENGINE_GRT_REPAIR=1 do-5_1_grt
+
+# Global-route trial of the channels' vertical capacity, on a copy of the built tree
+# See flow/engine/grt_channel_trial.tcl; the routed variant is left as it is.
+ENGINE_CHANNEL_TRIAL_MODE ?= both
+ENGINE_CHANNEL_TRIAL_DIR ?= $(ENGINE_WORK)/channel_trial_$(ENGINE_VARIANT)_$(ENGINE_CHANNEL_TRIAL_MODE)
+
+.PHONY: engine-grt-channel-trial
+engine-grt-channel-trial:
+	@test -f $(ENGINE_RESULTS)/4_cts.odb || { echo "engine-grt-channel-trial: no clock tree under $(ENGINE_RESULTS)"; exit 1; }
+	mkdir -p $(ENGINE_CHANNEL_TRIAL_DIR)
+	cd $(ENGINE_ROOT) && TRIAL_DB=$(ENGINE_RESULTS)/4_cts.odb TRIAL_OUT=$(ENGINE_CHANNEL_TRIAL_DIR)/5_1_grt.odb \
+		TRIAL_MODE=$(ENGINE_CHANNEL_TRIAL_MODE) \
+		FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+		openroad -exit -no_splash -threads $(ENGINE_CORES) flow/engine/grt_channel_trial.tcl \
+		> $(ENGINE_CHANNEL_TRIAL_DIR)/grt.log 2>&1 || { tail -20 $(ENGINE_CHANNEL_TRIAL_DIR)/grt.log; exit 1; }
+	grep -E "Channel trial|Total wirelength|^Total " $(ENGINE_CHANNEL_TRIAL_DIR)/grt.log
+	cd $(ENGINE_ROOT) && DB=$(ENGINE_CHANNEL_TRIAL_DIR)/5_1_grt.odb \
+		openroad -python -no_splash -exit scripts/grt_capacity.py | tee $(ENGINE_CHANNEL_TRIAL_DIR)/capacity.txt
+

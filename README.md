@@ -63,8 +63,10 @@ Open, each in `signoff/pending` with its figure and cause:
   ends on one of them, the worst setup path). Top global-route probe 1 read the router's own grid:
   M7 over the slices keeps 514 to 820 free tracks on each cut, but it is the only vertical layer
   there, with about 3 free tracks a gcell column against about 25 in the channel between the
-  rows, so the router's rip-up cost most likely sends the nets round; that is not yet proven net
-  by net, and the fix needs a new global and detailed route of the top.
+  rows. Its trial at global route on top route 6's tree (`make engine-grt-channel-trial`: M7 at
+  its whole capacity, the channels' vertical layers at 20%) brings 485 of the 516 nets over the
+  slices (138 without the changes), with no overflow and 12.7% less wire. The change is not yet
+  in the flow: it needs a new global and detailed route of the top and its ECO stages.
 - Flat timing of the hierarchy at SS in mode func: -140.7 ps into the north slices and -19.0 ps
   out of `u_slice7`. The gap to the top's own run is the slow edges at slice pins whose views hold
   for 80 ps (specification, Port budgets), from the same detours.
@@ -164,7 +166,8 @@ hand-off views), `make signoff-r2` (revision 2 ECOs of both levels and their sig
 `make slice-place`, `make slice-route`, `make slice-eco`, `make slice-views`, `make engine-place`,
 `make engine-finish` (`ENGINE_PORT_PLACEMENT=under_pins` for the ports of top route 4),
 `make engine-eco-route` (routed ECO of the top; `make signoff` runs it without repair), `make engine-grt-trial` (repair after global
-routing on a copy of the tree), `make slice-eco-r2`, `make engine-eco-r2`, `make check-eco-r2`,
+routing on a copy of the tree), `make engine-grt-channel-trial` (global route with the channels'
+vertical capacity taken down, on a copy of the tree), `make slice-eco-r2`, `make engine-eco-r2`, `make check-eco-r2`,
 `make flat-timing FLAT_REVISION=r2`, `make handoff` and `make handoff-LEVEL_rN`.
 
 ## Layout of the repository
