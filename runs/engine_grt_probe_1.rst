@@ -91,11 +91,9 @@ both         485                           800,406              242, 280, 287, 2
 Top route 6 itself (with timing, resistance-aware layers and critical nets first) had 145 and
 875,838 um. With both changes, 485 of the 516 request nets cross their south slice on M7, and the
 global route is 12.7% shorter than the reference, with no overflow; M7 at its whole capacity alone
-brings 415 of them over the slices. This confirms the diagnosis at
-global route: the detours come from the router's choice between the thin M7 over the slices and
-the wide channels, not from a lack of tracks, and they go away when the channels cost more and
-M7 keeps its tracks. The ``both`` row was first run with the script before its modes were added
-(the same changes), and gave the same figures.
+brings 415 of them over the slices. This supports the diagnosis at global route: the detours come
+from the router's choice between the thin M7 over the slices and the wide channels, not from a
+lack of tracks, and they go away when the channels cost more and M7 keeps its tracks.
 
 What follows: the flow's global route of the top should take the trial's changes
 (``flow/engine/pre_global_route.tcl``), after a check that the channels' own nets (the slices'
