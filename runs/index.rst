@@ -18,7 +18,8 @@ the final report's extracted figures, its incremental global route's overflow an
 markers at its 20th iteration. Top reroute 1 gives its ``signoff run`` (then the release variant,
 ``base_eco_drc``), and top swap ECO 3 its ``signoff run`` (the release variant ``base_eco_drc_eco``).
 Top global-route probe 1 reads the global router's grid in top route 6's globally routed database
-and gives no slack.
+and gives no slack. Top revision 2 run 2 gives its ``signoff run`` in mode ``func_r2`` (TNS of
+the result ports and the internal endpoints together).
 
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
 Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
@@ -45,4 +46,5 @@ engine_reco_1         top      b4f9936        routed ECO  -700.19  -137,266  -- 
 engine_reroute_1      top      dcdc5b5        reroute     -33.9    -109.2    +3.06     --         0      5,762
 engine_grt_probe_1    top      af8510e        GRT probe   --       --        --        0          --     --
 engine_eco_3          top      af8510e        swap ECO    -32.2    -51.1     +3.06     --         0      5,762
+engine_r2_2           top      af8510e        ECO, rev. 2 -1564.9  -130,074  +6.07     --         1      5,919
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

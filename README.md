@@ -22,11 +22,12 @@ The engine is not signed off, and release 1.0 is not declared. Figures below are
 named: top swap ECO 3 (the release variant of the top, `base_eco_drc_eco`: top route 6 with 43
 flavor swaps in top swap ECO 2, the nets of the router's last markers routed again in top reroute
 1, and 7 more flavor swaps, 4 of them on hold buffers; its `signoff run` and own checks at commit
-af8510e), top global-route probe 1 (commit af8510e), top reroute 1 (scripts of commit dcdc5b5,
-signed off at commit 0943df8), top swap ECO 2 and top routed ECO 1 (commit b4f9936), top route 6 (flow of commit
-3910e1f), top route 5 (commit 63350ef), top route 4 (flow of commit 384af99), slice revision 2
-and slice route 4, both rebuilt from an empty build folder in the session of top route 6 and
-passed again; each run record names its own commit.
+af8510e), top revision 2 run 2 (ECO scripts of commit af8510e on that release database, its
+`signoff run` at commit e3d5a7e), top global-route probe 1 (commit af8510e), top reroute 1
+(scripts of commit dcdc5b5, signed off at commit 0943df8), top swap ECO 2 and top routed ECO 1
+(commit b4f9936), top route 6 (flow of commit 3910e1f), top route 5 (commit 63350ef), top route 4
+(flow of commit 384af99), slice revision 2 and slice route 4, both rebuilt from an empty build
+folder in the session of top route 6 and passed again; each run record names its own commit.
 
 RTL freeze is declared at commit f730f68. The die outlines are `transit_slice` 135.918 x 75.87 um
 and `transit_engine` 591.624 x 206.82 um. Later RTL changes need a reason from a report, a
@@ -77,21 +78,25 @@ Open, each in `signoff/pending` with its figure and cause:
   without repair (top reroute 1, which cleared the router's 19 markers and both shorts).
 - Top drc: one V1.S.2 marker in the bucket shadow in the drc check's 252 windows (top swap ECO
   3, as in top reroute 1).
-- Revision 2 of the top: on the swap ECO's database (the cells of the release variant) its ECO
-  changes 1,190 of 37,431 top cells (3.18%, limit 12%) and brings the result ports to +10.2 ps on
-  its own estimate; its detailed route was stopped in the first pass, so there is no database or
-  sign-off of it.
-- `make signoff` has not run as one command: it takes about ten hours on this machine, longer
-  than a working session; its steps were run one by one. `make handoff` has built the slice's two
-  revisions and the top's first.
+- Revision 2 of the top (top revision 2 run 2, on the release database): the ECO changes 1,190 of
+  37,431 top cells (3.18%, limit 12%), the change check passes, and the route ends with one M6
+  short at `u_slice2`'s east edge. Its `signoff run` misses setup in mode `func_r2` by 1,564.9 ps
+  on the result ports and 106.1 ps on the north-row requests, with 1,390 slew pins: the ECO's
+  incremental global route sends 66 of its 550 new nets round through the channels (up to 780 um
+  for 81 um), and its repair judged them on placement estimates (+10.2 ps). The `macros` check
+  fails too, because the top database keeps the first revision's slice abstract, whose
+  threshold-implant obstructions differ from the revision 2 slice's.
+- `make signoff` has not run as one command: it takes about twelve hours on this machine,
+  longer than a working session; its steps were run one by one. `make handoff` has built both
+  revisions of both levels from the present databases.
 
 ## Targets and results
 
 | Target | Specification | Revision 1 | Revision 2 | Run |
 |---|---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | setup +4.18 ps, hold +7.9 ps (FF) | setup +2.88 ps, hold +7.9 ps (FF), `func_r2` | slice route 4 (rebuilt), slice revision 2, `signoff run` |
-| Core clock, top | 1.0 GHz at SS | setup -32.2 ps at SS (3 endpoints, 51.1 ps in all), hold +3.06 ps, extracted; flat -140.7 ps in mode func at SS, met elsewhere | not run | top swap ECO 3, `signoff run` and `make flat-timing` |
-| Port budgets, top | requests 400 ps, results 450 ps (revision 2: 500, 550 ps) | results met; requests to `u_slice1` -32.2 ps with the slice views (top swap ECO 3), -140.7 ps flat at SS | result ports +10.2 ps on the ECO's own estimate, not routed | top swap ECO 2, top reroute 1; top revision 2 ECO log |
+| Core clock, top | 1.0 GHz at SS | setup -32.2 ps at SS (3 endpoints, 51.1 ps in all), hold +3.06 ps, extracted; flat -140.7 ps in mode func at SS, met elsewhere | setup -106.1 ps at SS on the requests, `func_r2` | top swap ECO 3, top revision 2 run 2, `signoff run` and `make flat-timing` |
+| Port budgets, top | requests 400 ps, results 450 ps (revision 2: 500, 550 ps) | results met; requests to `u_slice1` -32.2 ps with the slice views (top swap ECO 3), -140.7 ps flat at SS | result ports -1,564.9 ps at SS routed (+10.2 ps on the ECO's own estimate) | top swap ECO 3; top revision 2 run 2 |
 | Port budgets, slice | requests 700 ps, results 600 ps (revision 2: requests 750 ps) | met | met | slice route 4, slice revision 2 |
 | APB clock | 100 MHz, asynchronous | crossings pass | -- | top route 4 |
 | Result latency | at most 8 cycles | 6 cycles on every pipeline | unchanged (no register added) | `make check-latency` |
@@ -101,7 +106,7 @@ Open, each in `signoff/pending` with its figure and cause:
 | Static IR drop | 0.5% in the slice, 1.5% in the top | slice 0.28%; top 0.61% (VSS; VDD 0.46%) | slice passes | slice route 4; top swap ECO 3, `signoff run` |
 | Clock slew | 60 ps | slice met; top met | -- | slice route 4; top swap ECO 3, `signoff run` (top route 5: 58.4 ps at TT) |
 | SLVT share | at most 35% a level | slice 6.6%, top 24.5%, 9.6% in all | slice 1.5% of cells swapped | `make check-cells`, top swap ECO 3 |
-| Cells | 24,000 a slice, 35,000 top, 209,000 in all | 23,331 a slice, 37,423 top, 224,071 in all | slice 349 resized of 23,338 (1.50%, limit 3%); top 1,190 of 37,431 (3.18%, limit 12%) on its own count, route not finished | `make check-cells` on top swap ECO 3, `make check-eco-r2`, top revision 2 ECO log |
+| Cells | 24,000 a slice, 35,000 top, 209,000 in all | 23,331 a slice, 37,423 top, 224,071 in all | slice 349 resized of 23,338 (1.50%, limit 3%); top 1,190 of 37,431 (3.18%, limit 12%) | `make check-cells` on top swap ECO 3, `make check-eco-r2` on top revision 2 run 2 |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | top 29/30, 20/20; slice 30/30, 20/20 | same RTL | `make function` |
 
 ## Verification
