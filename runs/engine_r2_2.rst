@@ -112,6 +112,20 @@ comes from the database, not the slice: the ECO reads the frozen top, which hold
 revision's slice abstract, while the slice's revision 2 ECO swapped 349 flavors and so moved
 shapes on the threshold-implant layers; its pins, routing obstructions and outline are the same.
 
+Flat timing
+-----------
+
+``make flat-timing FLAT_REVISION=r2`` (both revision 2 netlists with their parasitics)::
+
+    func_r2 SS: setup -1568.3 ps (TNS -137818.9 ps), hold 18.1 ps; across the slice boundary
+      setup -178.1 ps in, -87.9 ps out
+    func_r2 FF: setup -1237.3 ps (TNS -88242.6 ps), hold 5.2 ps
+    shift SS: setup 100.4 ps, hold 18.1 ps
+    shift FF: setup 374.3 ps, hold 5.2 ps
+
+The shift mode and hold pass; mode ``func_r2`` misses by the result ports' detours, as in the
+top's own run.
+
 Cause and fix
 -------------
 

@@ -53,6 +53,8 @@ Closed:
   every mode and corner but func at SS. Each own check is seen to fail on a planted fault.
 - Two further drc draws (seeds 2 and 3) on the slice's release database: 0 violations in 36
   windows each (further drc draws).
+- Hand-off views of both levels and both revisions, built by `make handoff` from the present
+  databases (the top's with their open items).
 
 Open, each in `signoff/pending` with its figure and cause:
 
@@ -77,7 +79,9 @@ Open, each in `signoff/pending` with its figure and cause:
   Both are corrected in its script and not run again, and `make signoff` runs the stage only
   without repair (top reroute 1, which cleared the router's 19 markers and both shorts).
 - Top drc: one V1.S.2 marker in the bucket shadow in the drc check's 252 windows (top swap ECO
-  3, as in top reroute 1).
+  3, as in top reroute 1). Two further draws of the release database (seeds 2 and 3) found that
+  marker and nothing else; the three draws cover 499 of the die's 1,260 windows (further drc
+  draws).
 - Revision 2 of the top (top revision 2 run 2, on the release database): the ECO changes 1,190 of
   37,431 top cells (3.18%, limit 12%), the change check passes, and the route ends with one M6
   short at `u_slice2`'s east edge. Its `signoff run` misses setup in mode `func_r2` by 1,564.9 ps
