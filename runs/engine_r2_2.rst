@@ -2,12 +2,11 @@ Top revision 2, run 2
 =====================
 
 Level ``transit_engine``, revision 2, ``make engine-eco-r2 ENGINE_VARIANT=base_eco_drc_eco
-ECO_THREADS=12`` with the ECO scripts of commit af8510e (unchanged since top revision 2 run 1
-but for the don't-use list and the parasitic estimate of the routed ECO), on the release database
-of the first revision (top swap ECO 3) and the slice views of slice revision 2. A first start on
+ECO_THREADS=12`` with the ECO scripts of commit af8510e, on the release database of the first
+revision (top swap ECO 3) and the slice views of slice revision 2. A first start on
 ``base_eco_drc`` was stopped in its detailed route's first pass once top swap ECO 3 had changed
-the release database. The run took 2 hours 32 minutes: the edit session about 11 minutes, the detailed
-route 2 hours 17 minutes (8,207 s), the final report and GDS 4 minutes.
+the release database. The run took 2 hours 32 minutes: the edit session about 11 minutes, the
+detailed route 2 hours 17 minutes (8,207 s), the final report and GDS 4 minutes.
 
 Edit session
 ------------
