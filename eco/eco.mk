@@ -93,6 +93,7 @@ engine-eco-r2:
 		ECO_ROUTE_LABEL="Top r2 ECO route" ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_DB=$(ENGINE_R2_ROUTE_DB) \
 			ECO_ROUTE_STOPPED_PINS=$(ENGINE_R2_STOPPED_PINS) ECO_ROUTE_END_ITERATION=$(ENGINE_ROUTE_ECO_END_ITERATION) \
 			ECO_OUT=$(ENGINE_R2_RESULTS)/6_1_fill.odb \
+			ECO_GRT_LAYERS=flow/engine/grt_layers.tcl \
 			FLOW_HOME=$(FLOW_HOME) FILL_CELLS='$(ENGINE_FILL_CELLS)' \
 			MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 			$(ECO_OPENROAD) flow/common/incremental_route.tcl 2>&1 | tee $(ENGINE_R2_LOGS)/7_eco_r2_route_$$attempt.log; \

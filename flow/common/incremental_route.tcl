@@ -9,7 +9,8 @@
 #
 # Inputs (environment): ECO_ROUTE_LABEL, ECO_ROUTE_ATTEMPT, ECO_ROUTE_DB, ECO_ROUTE_STOPPED_PINS,
 # ECO_ROUTE_END_ITERATION (0 for the router's own limit), ECO_OUT, FILL_CELLS, FLOW_HOME,
-# MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER.
+# MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER, and ECO_GRT_LAYERS, a script of the
+# level's global-route layers and capacities that defines engine_grt_layers_restore (empty for none).
 
 set label $::env(ECO_ROUTE_LABEL)
 set attempt $::env(ECO_ROUTE_ATTEMPT)
@@ -32,7 +33,11 @@ proc unrouted_nets { block } {
 puts "$label: attempt $attempt on [file tail $::env(ECO_ROUTE_DB)], [unrouted_nets $block] signal nets without\
   a wire"
 
-# Start the incremental route
+# Start the incremental route, with the level's own layers and capacities where it has them
+set grt_layers [expr { [info exists ::env(ECO_GRT_LAYERS)] ? $::env(ECO_GRT_LAYERS) : "" }]
+if { $grt_layers ne "" } {
+  source $grt_layers
+}
 global_route -start_incremental
 
 # Open frozen wires that would stop the router at a worker edge
@@ -60,6 +65,9 @@ foreach pin $stopped_pins {
 
 # Renew the global routes of the opened nets
 global_route -end_incremental -congestion_iterations 1 -allow_congestion -resistance_aware -verbose
+if { $grt_layers ne "" } {
+  engine_grt_layers_restore
+}
 puts "$label: [unrouted_nets $block] signal nets without a wire before the detailed route"
 
 # Route the open nets in detail

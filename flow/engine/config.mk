@@ -113,12 +113,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_global_route.tcl
 # tenth of the nets routed first by slack move the long, critical nets to the upper layers.
 export ENABLE_RESISTANCE_AWARE = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 10 -verbose
-# The flow's own repair after global routing stops in the router's incremental update (GRT-0229),
-# so it is skipped. post_global_route.tcl, which repairs and then routes every net again, stops
-# too: the resizer's own route update of the nets it buffers underflows (GRT-0183, top route 3).
-# With ENGINE_GRT_REPAIR = 1 it runs; the last misses otherwise go to the routed ECO stage.
+# The flow's own repair after global routing is skipped: it repairs setup, which the top meets at
+# global route, and its incremental update once stopped on the clock nets' non-default rules
+# (GRT-0229), which pre_global_route.tcl now takes off. post_global_route.tcl repairs slew, load
+# and hold instead, on the global routes' parasitics, and routes the changed nets again with the
+# same capacities (ENGINE_GRT_REPAIR lists its steps; 0 skips it). On top route 7's global route it
+# took 312 slew misses and the one hold miss of a scan input (-54.7 ps) out, with setup still met.
 export SKIP_INCREMENTAL_REPAIR = 1
-export ENGINE_GRT_REPAIR ?= 0
+export ENGINE_GRT_REPAIR ?= design hold
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/post_global_route_layers.tcl
 # Top route 5 held one M2 short inside the counter band from iteration 20 to past 45, at about two
 # minutes an iteration. The router stops after 20, and the routed ECO stage routes the nets of its

@@ -108,11 +108,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Open M7 over the slices for the incremental route
-# The global router leaves a macro no capacity on the top routing layer, so M8 joins the range at
-# zero capacity until detailed routing, as in the flow's global route.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
-set_global_routing_layer_adjustment M8 1.0
+# Route with the flow's layers and capacities
+# M8 joins the range at zero capacity, so that the global router opens M7 over the slices, M7 has
+# its whole capacity and the channels' vertical layers keep 20%, as in the flow's global route
+# (flow/engine/grt_layers.tcl).
+source [file dirname [info script]]/grt_layers.tcl
 global_route -start_incremental
 
 # Repair only with ECO_REPAIR set
@@ -262,19 +262,7 @@ open_worker_edge_wires $block $label
 # of a net that this session never routed drives its edge usage below zero (GRT-0229), as in the
 # revision 2 ECO. It chooses layers by resistance, as the flow's global route does.
 global_route -end_incremental -congestion_iterations 1 -allow_congestion -resistance_aware -verbose
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach name [dict keys $changed_nets] {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    continue
-  }
-  foreach guide [$net getGuides] {
-    if { [[$guide getLayer] getName] eq "M8" } {
-      utl::error FLW 985 "$name has a global route guide on M8"
-    }
-  }
-}
+engine_grt_layers_restore
 
 # Write the globally routed database
 # The detailed route runs in a session of its own on this database (flow/common/incremental_route.tcl),

@@ -158,7 +158,8 @@ engine-eco:
 # and the final report and the GDS, in a variant of their own. A detailed route that stops on a pin
 # without an access point (DRT-1231) records the pin and ends with status 3; the next attempt opens
 # that pin's net too. make signoff runs it without repair (ENGINE_ROUTE_ECO_REPAIR=0), which routes
-# again only the nets of the router's last violations (top reroute 1: 19 markers to 0). With repair
+# again only the nets of the router's last violations (top reroute 1: 19 markers to 0), and, when the
+# router left none, passes the database on unchanged to its final report and GDS. With repair
 # it is not part of make signoff: its first full run (top routed ECO 1) repaired without the
 # don't-use list and without parasitics on its new nets, and took setup from -35.6 to -700.2 ps;
 # both are corrected in flow/engine/eco_route.tcl, and the repair has not run again.
@@ -191,6 +192,16 @@ engine-eco-route:
 	cp -p $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc $(ENGINE_ROUTE_ECO_RESULTS)/
 	cp -p $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ROUTE_ECO_RESULTS)/6_1_fill.sdc
 	cp -p $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ROUTE_ECO_RESULTS)/6_final.sdc
+	if [ "$(ENGINE_ROUTE_ECO_REPAIR)" = 0 ] && [ -f $(ENGINE_ROUTE_ECO_DRC_REPORT) ] && \
+		! grep -q '^violation type:' $(ENGINE_ROUTE_ECO_DRC_REPORT); then \
+		echo "engine-eco-route: no router violations in $(ENGINE_ROUTE_ECO_DRC_REPORT) and no repair, so no net is routed again"; \
+		cp -p $(ENGINE_RESULTS)/6_final.odb $(ENGINE_ROUTE_ECO_RESULTS)/6_1_fill.odb; \
+	else $(MAKE) --no-print-directory engine-eco-route-nets; fi
+	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_ROUTE_ECO_VARIANT) do-6_report do-gds
+
+# The routed ECO's edit and detailed-route sessions (called by engine-eco-route)
+.PHONY: engine-eco-route-nets
+engine-eco-route-nets:
 	cd $(ENGINE_ROOT) && ECO_DB=$(ENGINE_RESULTS)/6_final.odb ECO_SPEF=$(ENGINE_RESULTS)/6_final.spef \
 		ECO_SDC=constraints/transit_engine.sdc ECO_ROUTE_DB=$(ENGINE_ROUTE_ECO_DB) \
 		ECO_LIBS_SS=$(ENGINE_VIEWS)/transit_slice_SS.lib ECO_LIBS_FF=$(ENGINE_VIEWS)/transit_slice_FF.lib \
@@ -203,6 +214,7 @@ engine-eco-route:
 		ECO_ROUTE_LABEL="Top routed ECO route" ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_DB=$(ENGINE_ROUTE_ECO_DB) \
 			ECO_ROUTE_STOPPED_PINS=$(ENGINE_ROUTE_ECO_STOPPED_PINS) ECO_ROUTE_END_ITERATION=$(ENGINE_ROUTE_ECO_END_ITERATION) \
 			ECO_OUT=$(ENGINE_ROUTE_ECO_RESULTS)/6_1_fill.odb FLOW_HOME=$(FLOW_HOME) FILL_CELLS='$(ENGINE_FILL_CELLS)' \
+			ECO_GRT_LAYERS=flow/engine/grt_layers.tcl \
 			MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 			openroad -exit -no_splash -threads $(ENGINE_CORES) flow/common/incremental_route.tcl 2>&1 \
 			| tee $(ENGINE_ROUTE_ECO_LOGS)/7_eco_route_detail_$$attempt.log; \
@@ -213,7 +225,6 @@ engine-eco-route:
 	done; \
 	test -f $(ENGINE_ROUTE_ECO_RESULTS)/6_1_fill.odb || \
 		{ echo "engine-eco-route: detailed routing stopped in all $(words $(ENGINE_ROUTE_ECO_ATTEMPTS)) attempts"; exit 1; }
-	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_ROUTE_ECO_VARIANT) do-6_report do-gds
 
 # Drop analysis of the top grid at the floorplan
 # Each slice draws the power of its own sign-off run (slice route 4: 60.4 mW on the workload).
@@ -257,7 +268,7 @@ engine-grt-channel-trial:
 		MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 		openroad -exit -no_splash -threads $(ENGINE_CORES) flow/engine/grt_channel_trial.tcl \
 		> $(ENGINE_CHANNEL_TRIAL_DIR)/grt.log 2>&1 || { tail -20 $(ENGINE_CHANNEL_TRIAL_DIR)/grt.log; exit 1; }
-	grep -E "Channel trial|Total wirelength|^Total " $(ENGINE_CHANNEL_TRIAL_DIR)/grt.log
+	grep -E "Channel trial|Global route: M|Total wirelength|^Total " $(ENGINE_CHANNEL_TRIAL_DIR)/grt.log
 	cd $(ENGINE_ROOT) && DB=$(ENGINE_CHANNEL_TRIAL_DIR)/5_1_grt.odb \
 		openroad -python -no_splash -exit scripts/grt_capacity.py | tee $(ENGINE_CHANNEL_TRIAL_DIR)/capacity.txt
 

@@ -1,38 +1,55 @@
 # Transit engine repair on global routes
+#
+# Sourced by post_global_route_layers.tcl when ENGINE_GRT_REPAIR names repair steps, while the
+# global router still holds its routes and the layer range still reaches M8 (flow/engine/grt_layers.tcl).
+# The repair is judged on the global routes' parasitics, the repaired cells are legalized, and only
+# the changed nets are routed again incrementally, with the same capacities.
+#
+# ENGINE_GRT_REPAIR lists the steps: design (slew, load and fanout), hold, or both ("design hold").
+#
+# Two earlier stops and their causes:
+# - GRT-0229 (a wrapped edge usage in the incremental update) came from the clock nets' non-default
+#   rules, which the router dropped on some nets to clear congestion; pre_global_route.tcl now
+#   takes them off before the first global route.
+# - GRT-0183 (a heap underflow in the maze router, top route 3) came in repair_design's route of a
+#   net that it had made, on a buffer that it put over a slice, where M1 to M6 are blocked. It has
+#   not been seen with the hold step alone.
 
-# Repair with the global routes' parasitics
-# The flow's own repair at this point updates the routes incrementally, and that update stops on
-# a wrapped edge usage (GRT-0229, or GRT-0228 in the first route) beside the die-edge ports. So
-# the repair runs on the routed parasitics here, the repaired cells are legalized, and every net
-# is routed again from scratch, which never enters the incremental update.
+set steps $::env(ENGINE_GRT_REPAIR)
+foreach step $steps {
+  if { $step ni {design hold} } {
+    utl::error FLW 955 "ENGINE_GRT_REPAIR step $step is not design or hold"
+  }
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PROJECT_ROOT)/flow/engine/layer_rc.tcl
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+puts "Repair on global routes: steps $steps, before the repair"
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+report_tns -digits 2
 
-# Repair at the tree's margins
-# The resizer's own route update of the nets that it creates stops with a heap underflow in the
-# maze router (GRT-0183, top route 3, on a net that repair_design made, after the highest net of
-# the built tree). The tree's nets carry no non-default rule by then, so the known cure of that
-# error does not apply; the likely cause is a buffer that the repair puts over a slice, where
-# M1 to M6 are blocked and its pins have no access. ENGINE_GRT_REPAIR therefore stays 0.
-repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+if { "design" in $steps } {
+  repair_design -verbose
+}
+if { "hold" in $steps } {
+  repair_timing -hold -hold_margin 5 -verbose
+}
 
 # Legalize the repair
-# A buffer that the repair puts over a slice finds its nearest row in the strip, up to 180 um away.
+# A buffer that the repair puts over a slice finds its nearest row in the strip.
 detailed_placement -max_displacement {2000 200}
 check_placement -verbose
 
-# Route every net again and report
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS) -resistance_aware
+# Route the changed nets again, with the same layers and capacities
+global_route -end_incremental -resistance_aware -congestion_iterations 30 \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 write_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing
 puts "Repair on global routes: done"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+report_tns -digits 2
+report_check_types -max_slew -max_capacitance -max_fanout

@@ -42,13 +42,5 @@ foreach net [$block getNets] {
 }
 puts "Global route: non-default rules taken off $released nets"
 
-# Give the router M7 over the slices
-# With M7 as the top routing layer the global router leaves a BLOCK master no M7 capacity over its
-# area, so every north-row net went round a slice through the channels (a single net alone on the
-# die took 255 um for an 88 um run, top route 4), while a CORE master or M8 in the layer range
-# opens M7 there. M8 joins the range for global routing only, with its whole capacity taken away
-# so that no guide uses it, and the range is set back to M7 before detailed routing.
-set_routing_layers -signal M2-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
-set_global_routing_layer_adjustment M8 1.0
-puts "Global route: M8 in the layer range at zero capacity"
-
+# Layers and capacities, shared with the ECO stages' global routes
+source [file dirname [info script]]/grt_layers.tcl
