@@ -471,7 +471,14 @@ the rows and down the channel at the centre of the top. The global router gives 
 on the top routing layer over its area, so with M7 as that layer every north-row net of top
 routes 1 to 4 went round a slice through the channels, about 200 um for an 88 um crossing. The
 router therefore runs with M8 in its layer range at zero capacity, which opens M7 over the
-slices and leaves no guide on M8, and detailed routing stops at M7 as before. Horizontal top routing exists only in
+slices and leaves no guide on M8, and detailed routing stops at M7 as before. That alone still
+left 371 of the 516 north-row request nets going round (top route 6): over a south slice M7 is the
+only vertical layer, and with the platform's quarter taken away it kept about 3 free tracks a
+gcell column there, against about 25 in a channel, where M3, M5 and M7 are all open (top
+global-route probe 1). Every global route of the top, the ECOs' incremental ones included,
+therefore gives M7 its whole capacity and keeps 20% of M3, M5 and M7 in the channels between the
+slice columns, from the south slices' south edge to the die's north edge; 507 of the 516 then cross
+a south slice on M7, with no overflow (top route 7). Horizontal top routing exists only in
 the strip and the channels. Top signals use M1 to M7. Power comes down from M9 (vertical) and M8
 (horizontal) straps, which are the top's supply pins, through M7 straps to the slices' M6 pins.
 

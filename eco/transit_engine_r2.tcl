@@ -14,6 +14,41 @@ read_db $::env(ECO_DB)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
+# Give the slices the revision 2 abstract
+# The frozen top holds the first revision's slice abstract, while the slice's own ECO changed cell
+# flavors and with them the threshold-implant obstructions of its abstract (top revision 2 run 2:
+# sign-off's macros check then failed on the LVTN to SLVTP layers). The revision 2 LEF is read
+# under a library of its own, and each slice instance takes its master, which must have the same
+# pins: swapMaster refuses a master whose pins differ. Outline, pins and routing obstructions are
+# the same, so no wire changes.
+set abstract [file join [file dirname $::env(ECO_ROUTE_DB)] transit_slice_r2.lef]
+file copy -force $views/transit_slice.lef $abstract
+read_lef $abstract
+set r2_master NULL
+foreach lib [[ord::get_db] getLibs] {
+  if { [$lib getName] eq "transit_slice_r2" } {
+    set r2_master [$lib findMaster transit_slice]
+  }
+}
+if { $r2_master eq "NULL" } {
+  utl::error FLW 958 "$abstract gave no transit_slice master"
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getName] eq "transit_slice" && $master ne $r2_master } {
+    if { ![$inst swapMaster $r2_master] } {
+      utl::error FLW 957 "[$inst getName] refused the revision 2 slice abstract"
+    }
+    incr swapped
+  }
+}
+if { $swapped != 8 } {
+  utl::error FLW 956 "gave $swapped slices the revision 2 abstract, expected 8"
+}
+puts "$label: the 8 slices take the revision 2 abstract from [file tail $views]/transit_slice.lef"
+
 set frozen [record_cells $block]
 
 # Count the top's own cells
@@ -27,9 +62,13 @@ puts "$label: [file tail $::env(ECO_DB)] with $top_cells cells of the top's own,
 
 # Start the incremental route
 # The global router counts every detailed wire already in the database as a blockage from here on,
-# so the changed nets are routed around the frozen ones.
+# so the changed nets are routed around the frozen ones. It routes with the flow's layers and
+# capacities (flow/engine/grt_layers.tcl): without them, M7 over the slices had no capacity, and 66
+# of the 550 new nets went round through the channels (top revision 2 run 2, up to 780 um of wire
+# for 81 um).
 remove_fillers
 source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
+source flow/engine/grt_layers.tcl
 global_route -start_incremental
 
 proc pin_x { bterm } {
@@ -380,6 +419,7 @@ set_placement_padding -instances $padded -left 0 -right 0
 lassign [cell_changes $block $frozen] added moved resized removed nets
 set start [clock seconds]
 global_route -end_incremental -congestion_iterations 1 -allow_congestion -resistance_aware -verbose
+engine_grt_layers_restore
 set left 0
 foreach name $nets {
   set net [$block findNet $name]
@@ -390,6 +430,65 @@ foreach name $nets {
 }
 puts "$label: global route [expr { [clock seconds] - $start }] s, wires of $left of [llength $nets] changed nets\
   left to destroy"
+
+# Judge the changed nets on their global routes
+# The repairs judged the new and moved nets on placement estimates, which read a straight line
+# between pins. Their global routes are now read instead: each changed net is estimated from its
+# own route, the frozen nets keep their extraction, and the result ports' slack is reported
+# again. A net is listed as a detour when its route is more than twice its pins' half perimeter
+# and 20 um longer.
+proc guide_length { net } {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [expr { $length + abs([$box dx] - [$box dy]) }]
+  }
+  return $length
+}
+proc pin_span { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if { $ok } {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  if { [llength $xs] < 2 } {
+    return 0
+  }
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+est::set_parasitics_src global_routing
+set estimated 0
+set detours {}
+foreach name $nets {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  est::estimate_parasitic_net [get_nets -quiet [$net getName]]
+  incr estimated
+  set route [guide_length $net]
+  set span [pin_span $net]
+  if { $route > 2 * $span + [ord::microns_to_dbu 20] } {
+    lappend detours [list $name [ord::dbu_to_microns $route] [ord::dbu_to_microns $span]]
+  }
+}
+sta::delays_invalid
+set detours [lsort -real -decreasing -index 1 $detours]
+puts "$label: $estimated changed nets estimated from their global routes, [llength $detours] of them detours"
+foreach detour [lrange $detours 0 9] {
+  lassign $detour name route span
+  puts [format "$label: detour %s, %.1f um of route for %.1f um between its pins" $name $route $span]
+}
 
 # Report the changes and the result
 set changed [expr { [llength $added] + [llength $resized] + [llength $moved] + [llength $removed] }]

@@ -82,26 +82,48 @@ if {$::engine_channel_mode in {both channels}} {
 }
 
 # Set the layer range back to M7
-# A guide on M8 would be an error, since detailed routing and sign-off stop at M7.
+# A guide on M8 would be an error, since detailed routing and sign-off stop at M7. An incremental
+# route gives a net whose port is on M7 a one-gcell guide on M8 over the port, as its pin access
+# (top revision 2's result pins on M7: 68 such guides, with no M8 demand in the router's report).
+# Those are removed, since the port is reached on M7; any other guide on M8 is an error.
 proc engine_grt_layers_restore {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set m8_guides 0
+  set pin_guides 0
   foreach net [[ord::get_db_block] getNets] {
     foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getName] eq "M8"} {
-        incr m8_guides
-        if {$m8_guides <= 10} {
-          set box [$guide getBox]
-          puts [format "Global route: M8 guide of %s at (%.3f %.3f) (%.3f %.3f)" [$net getName] \
-            [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+      if {[[$guide getLayer] getName] ne "M8"} {
+        continue
+      }
+      set box [$guide getBox]
+      set over_port 0
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach pin_box [$bpin getBoxes] {
+            if {[$pin_box xMin] <= [$box xMax]
+                && [$pin_box xMax] >= [$box xMin] && [$pin_box yMin] <= [$box yMax] && [$pin_box yMax] >= [$box yMin]} {
+              set over_port 1
+            }
+          }
         }
+      }
+      if {$over_port && [$box dx] <= [$box dy] * 2 && [$box dy] <= [$box dx] * 2} {
+        odb::dbGuide_destroy $guide
+        incr pin_guides
+        continue
+      }
+      incr m8_guides
+      if {$m8_guides <= 10} {
+        puts [format "Global route: M8 guide of %s at (%.3f %.3f) (%.3f %.3f), over a port %d" [$net getName] \
+          [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+          [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] $over_port]
       }
     }
   }
   if {$m8_guides > 0} {
     utl::error FLW 936 "$m8_guides global route guides on M8"
   }
-  puts "Global route: layer range back to $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER), no guide on M8"
+  puts "Global route: layer range back to $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER), no guide on M8\
+    ($pin_guides one-gcell pin-access guides over ports removed)"
 }
