@@ -19,7 +19,11 @@ markers at its 20th iteration. Top reroute 1 gives its ``signoff run`` (then the
 ``base_eco_drc``), and top swap ECO 3 its ``signoff run`` (the release variant ``base_eco_drc_eco``).
 Top global-route probe 1 reads the global router's grid in top route 6's globally routed database
 and gives no slack. Top revision 2 run 2 gives its ``signoff run`` in mode ``func_r2`` (TNS of
-the result ports and the internal endpoints together).
+the result ports and the internal endpoints together). Top revision 2 probe 1 gives its edit
+session's result-port slack in mode ``func_r2`` on the changed nets' global routes, with the
+frozen nets extracted, and its incremental route's overflow. Top route 7 gives its global route's
+estimate after the repair on global-route parasitics, and the router's markers after iteration 10
+of its detailed route, which was stopped there without a database.
 
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
 Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
@@ -47,4 +51,6 @@ engine_reroute_1      top      dcdc5b5        reroute     -33.9    -109.2    +3.
 engine_grt_probe_1    top      af8510e        GRT probe   --       --        --        0          --     --
 engine_eco_3          top      af8510e        swap ECO    -32.2    -51.1     +3.06     --         0      5,762
 engine_r2_2           top      af8510e        ECO, rev. 2 -1564.9  -130,074  +6.07     --         1      5,919
+engine_r2_probe_1     top      656dab7        GRT, rev. 2 -15.9    --        +185.8    0          --     --
+engine_route_7        top      e914225        GRT; DRT    +2.05    0         +6.92     0          1,566  --
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

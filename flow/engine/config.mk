@@ -121,6 +121,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # took 312 slew misses and the one hold miss of a scan input (-54.7 ps) out, with setup still met.
 export SKIP_INCREMENTAL_REPAIR = 1
 export ENGINE_GRT_REPAIR ?= design hold
+export ENGINE_GRT_REPAIR_LAYERS ?= resistance
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/post_global_route_layers.tcl
 # Top route 5 held one M2 short inside the counter band from iteration 20 to past 45, at about two
 # minutes an iteration. The router stops after 20, and the routed ECO stage routes the nets of its

@@ -240,10 +240,13 @@ engine-grid: engine-floorplan
 		|| { tail -20 $(ENGINE_GRID_DIR)/grid.log; exit 1; }
 	grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(ENGINE_GRID_DIR)/grid.log
 
-# Global route with the repair on its parasitics, on a copy of the built tree
+# Global route with a chosen repair on its parasitics, on a copy of the built tree
 # It runs in a variant of its own, so that the routed variant is left as it is.
+# ENGINE_GRT_TRIAL_REPAIR names the repair steps (0 for none, hold, or "design hold", the flow's);
+# top route 7 compared the three on top route 6's tree.
 ENGINE_GRT_TRIAL_VARIANT ?= $(ENGINE_VARIANT)_grt
 ENGINE_GRT_TRIAL_RESULTS := $(ENGINE_WORK)/results/asap7/transit_engine/$(ENGINE_GRT_TRIAL_VARIANT)
+ENGINE_GRT_TRIAL_REPAIR ?= design hold
 
 .PHONY: engine-grt-trial
 engine-grt-trial:
@@ -251,7 +254,7 @@ engine-grt-trial:
 	mkdir -p $(ENGINE_GRT_TRIAL_RESULTS)
 	cp -p $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc $(ENGINE_RESULTS)/4_cts.odb \
 		$(ENGINE_RESULTS)/4_cts.sdc $(ENGINE_GRT_TRIAL_RESULTS)/
-	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_GRT_TRIAL_VARIANT) ENGINE_GRT_REPAIR=1 do-5_1_grt
+	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_GRT_TRIAL_VARIANT) ENGINE_GRT_REPAIR='$(ENGINE_GRT_TRIAL_REPAIR)' do-5_1_grt
 
 # Global-route trial of the channels' vertical capacity, on a copy of the built tree
 # See flow/engine/grt_channel_trial.tcl; the routed variant is left as it is.

@@ -44,7 +44,17 @@ detailed_placement -max_displacement {2000 200}
 check_placement -verbose
 
 # Route the changed nets again, with the same layers and capacities
-global_route -end_incremental -resistance_aware -congestion_iterations 30 \
+# ENGINE_GRT_REPAIR_LAYERS chooses the layer assignment of this route: resistance (the default,
+# resistance-aware as in the first global route) or plain. With resistance, top route 7's centre
+# band ended with M4 and M6 full in most gcells and its detailed route did not converge; plain is
+# on trial.
+set layer_args {}
+if { ![info exists ::env(ENGINE_GRT_REPAIR_LAYERS)] || $::env(ENGINE_GRT_REPAIR_LAYERS) eq "resistance" } {
+  set layer_args -resistance_aware
+} elseif { $::env(ENGINE_GRT_REPAIR_LAYERS) ne "plain" } {
+  utl::error FLW 954 "ENGINE_GRT_REPAIR_LAYERS is $::env(ENGINE_GRT_REPAIR_LAYERS), not resistance or plain"
+}
+global_route -end_incremental {*}$layer_args -congestion_iterations 30 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 write_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing

@@ -18,8 +18,12 @@ are recorded in `runs/`.
 
 ## Status
 
-The engine is not signed off, and release 1.0 is not declared. Figures below are from the runs
-named: top swap ECO 3 (the release variant of the top, `base_eco_drc_eco`: top route 6 with 43
+The engine is not signed off, and release 1.0 is not declared. The flow at this commit changes
+the top's global route (top route 7: the channels' capacities and a repair on global-route
+parasitics); its first detailed route under the change was stopped unfinished, so no routed top
+comes from this commit's flow yet, and the top's figures below come from the release databases
+that the flow of commit af8510e built. Figures below are from the runs named: top route 7 and top
+revision 2 probe 1 (commits e914225 and 656dab7), top swap ECO 3 (the release variant of the top, `base_eco_drc_eco`: top route 6 with 43
 flavor swaps in top swap ECO 2, the nets of the router's last markers routed again in top reroute
 1, and 7 more flavor swaps, 4 of them on hold buffers; its `signoff run` and own checks at commit
 af8510e), top revision 2 run 2 (ECO scripts of commit af8510e on that release database, its
@@ -68,8 +72,15 @@ Open, each in `signoff/pending` with its figure and cause:
   there, with about 3 free tracks a gcell column against about 25 in the channel between the
   rows. Its trial at global route on top route 6's tree (`make engine-grt-channel-trial`: M7 at
   its whole capacity, the channels' vertical layers at 20%) brings 485 of the 516 nets over the
-  slices (138 without the changes), with no overflow and 12.7% less wire. The change is not yet
-  in the flow: it needs a new global and detailed route of the top and its ECO stages.
+  slices (138 without the changes), with no overflow and 12.7% less wire. The change is now in
+  the flow for every global route of the top, with a repair of slew, load and hold on the global
+  routes' parasitics (top route 7): at global route 507 of the 516 cross a south slice, setup is
+  +2.05 ps (-38.9 ps, 148 endpoints, in top route 6), hold +6.92 ps, no overflow. Its detailed
+  route was stopped after iteration 10 with 1,566 markers (458 in top route 6), 1,467 of them in
+  the strip's centre band, where the repair's incremental route had filled M4 and M6 to capacity
+  in most gcells (`scripts/grt_band.py`); the capacity change alone leaves that band as top route
+  6 had it. A global route with a plain layer assignment for the repair's nets is on trial
+  (`ENGINE_GRT_REPAIR_LAYERS`).
 - Flat timing of the hierarchy at SS in mode func: -140.7 ps into the north slices and -19.0 ps
   out of `u_slice7`. The gap to the top's own run is the slow edges at slice pins whose views hold
   for 80 ps (specification, Port budgets), from the same detours.
@@ -79,7 +90,9 @@ Open, each in `signoff/pending` with its figure and cause:
   Both are corrected in its script and not run again, and `make signoff` runs the stage only
   without repair (top reroute 1, which cleared the router's 19 markers and both shorts).
 - Top drc: one V1.S.2 marker in the bucket shadow in the drc check's 252 windows (top swap ECO
-  3, as in top reroute 1). Two further draws of the release database (seeds 2 and 3) found that
+  3, as in top reroute 1): the router's via to the CLK pin of a row gate (ICGx5p33DC) stands 18.4
+  nm corner to corner from a V1 cut of the pin's own port, against the deck's 23 nm, a rule that
+  the technology LEF does not give the router. Not fixed. Two further draws of the release database (seeds 2 and 3) found that
   marker and nothing else; the three draws cover 499 of the die's 1,260 windows (further drc
   draws).
 - Revision 2 of the top (top revision 2 run 2, on the release database): the ECO changes 1,190 of
@@ -89,7 +102,12 @@ Open, each in `signoff/pending` with its figure and cause:
   incremental global route sends 66 of its 550 new nets round through the channels (up to 780 um
   for 81 um), and its repair judged them on placement estimates (+10.2 ps). The `macros` check
   fails too, because the top database keeps the first revision's slice abstract, whose
-  threshold-implant obstructions differ from the revision 2 slice's.
+  threshold-implant obstructions differ from the revision 2 slice's. The ECO script now routes
+  with the flow's capacities, judges the changed nets on their global routes and gives the slices
+  the revision 2 abstract: its edit session on the same release database (top revision 2 probe 1)
+  puts the result ports at -15.9 ps on global-route parasitics with 16 detours left, 3.19% of the
+  top's cells changed. It has not been routed in detail nor signed off, and it has to run again
+  on the top's next release database.
 - `make signoff` has not run as one command: it takes about twelve hours on this machine,
   longer than a working session; its steps were run one by one. `make handoff` has built both
   revisions of both levels from the present databases.
@@ -174,8 +192,8 @@ Other targets: `make signoff` (both levels to GDS, every sign-off check, revisio
 hand-off views), `make signoff-r2` (revision 2 ECOs of both levels and their sign-off),
 `make slice-place`, `make slice-route`, `make slice-eco`, `make slice-views`, `make engine-place`,
 `make engine-finish` (`ENGINE_PORT_PLACEMENT=under_pins` for the ports of top route 4),
-`make engine-eco-route` (routed ECO of the top; `make signoff` runs it without repair), `make engine-grt-trial` (repair after global
-routing on a copy of the tree), `make engine-grt-channel-trial` (global route with the channels'
+`make engine-eco-route` (routed ECO of the top; `make signoff` runs it without repair), `make engine-grt-trial` (global route
+with the repair steps of `ENGINE_GRT_TRIAL_REPAIR` on a copy of the tree), `make engine-grt-channel-trial` (global route with the channels'
 vertical capacity taken down, on a copy of the tree), `make slice-eco-r2`, `make engine-eco-r2`, `make check-eco-r2`,
 `make flat-timing FLAT_REVISION=r2`, `make handoff` and `make handoff-LEVEL_rN`.
 
