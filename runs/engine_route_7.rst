@@ -95,14 +95,34 @@ buffers are not the cause; by these figures the route of the nets that the repai
 many nets its legalization moved (7,412 um of displacement in all, at most 11.7 um) and whether the
 layer assignment or the number of nets routed again weighs more was not measured.
 
+Trial: plain layer assignment for the repair's nets
+---------------------------------------------------
+
+``make engine-grt ENGINE_VARIANT=ch_dh_plain ENGINE_GRT_REPAIR="design hold"
+ENGINE_GRT_REPAIR_LAYERS=plain`` (commit 2783463) on the same tree, the incremental route after
+the repair without ``-resistance_aware``. After the repair::
+
+    worst slack max -659.56
+    worst slack min 6.92
+    tns max -2368.96
+    u_version_counters/_22513_/B  slew 1639.47 ps (limit 320)
+
+and in the centre band (``scripts/grt_band.py``, full gcells of 4,726)::
+
+    M2 730   M3 70   M4 2587   M5 574   M6 4167   M7 1166
+
+The plain assignment leaves the band nearly as full (M6 full in 4,167 gcells against 4,667) and
+puts a long counter net on a low layer (-659.6 ps). So the layer assignment is not the main
+cause; the incremental route of the repaired nets, or the cells that the legalization moved, is.
+``ENGINE_GRT_REPAIR_LAYERS`` stays at resistance.
+
 Next
 ----
 
-- Keep the repair, but route its changed nets so that the region stays as top route 6 and the
-  capacity trial (ch) left it: either route every net again after the repair from scratch, as
-  the earlier version of ``post_global_route.tcl`` did, or end the incremental route without the
-  resistance-aware layer assignment. Judge each at global route with ``scripts/grt_band.py`` on
-  this region before any detailed route.
+- Route every net again after the repair from scratch, as the earlier version of
+  ``post_global_route.tcl`` did, so that the band is routed with all its nets at once, and count
+  how many nets the repair's legalization moves. Judge it at global route with
+  ``scripts/grt_band.py`` on this region before any detailed route.
 - Then the detailed route, the swap ECO, the routed ECO without repair if the router leaves
   markers, the second swap ECO and the whole ``signoff run``.
 

@@ -46,8 +46,9 @@ check_placement -verbose
 # Route the changed nets again, with the same layers and capacities
 # ENGINE_GRT_REPAIR_LAYERS chooses the layer assignment of this route: resistance (the default,
 # resistance-aware as in the first global route) or plain. With resistance, top route 7's centre
-# band ended with M4 and M6 full in most gcells and its detailed route did not converge; plain is
-# on trial.
+# band ended with M4 and M6 full in most gcells and its detailed route did not converge; plain
+# left the band nearly as full and put a long counter net on a low layer (-659.6 ps), so the
+# default stays (top route 7).
 set layer_args {}
 if { ![info exists ::env(ENGINE_GRT_REPAIR_LAYERS)] || $::env(ENGINE_GRT_REPAIR_LAYERS) eq "resistance" } {
   set layer_args -resistance_aware

@@ -79,8 +79,8 @@ Open, each in `signoff/pending` with its figure and cause:
   route was stopped after iteration 10 with 1,566 markers (458 in top route 6), 1,467 of them in
   the strip's centre band, where the repair's incremental route had filled M4 and M6 to capacity
   in most gcells (`scripts/grt_band.py`); the capacity change alone leaves that band as top route
-  6 had it. A global route with a plain layer assignment for the repair's nets is on trial
-  (`ENGINE_GRT_REPAIR_LAYERS`).
+  6 had it. A plain layer assignment for the repair's nets (`ENGINE_GRT_REPAIR_LAYERS=plain`)
+  left the band nearly as full and setup at -659.6 ps, so it is not the cure (top route 7).
 - Flat timing of the hierarchy at SS in mode func: -140.7 ps into the north slices and -19.0 ps
   out of `u_slice7`. The gap to the top's own run is the slow edges at slice pins whose views hold
   for 80 ps (specification, Port budgets), from the same detours.
