@@ -117,10 +117,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # global route, and its incremental update once stopped on the clock nets' non-default rules
 # (GRT-0229), which pre_global_route.tcl now takes off. post_global_route.tcl repairs slew, load
 # and hold instead, on the global routes' parasitics, and routes the changed nets again with the
-# same capacities (ENGINE_GRT_REPAIR lists its steps; 0 skips it). On top route 7's global route it
-# took 312 slew misses and the one hold miss of a scan input (-54.7 ps) out, with setup still met.
+# same capacities (ENGINE_GRT_REPAIR lists its steps; 0 skips it). On top route 7's global route the
+# design step took 312 slew misses out, but the incremental route of its changed nets filled M4 and
+# M6 in the strip's centre band and the detailed route did not converge (top route 7), so the flow
+# repairs hold alone here (the one hold miss of a scan input, -54.7 ps), which leaves the band as
+# the capacities alone do (top route 8); slew is left to the routed ECO stages.
 export SKIP_INCREMENTAL_REPAIR = 1
-export ENGINE_GRT_REPAIR ?= design hold
+export ENGINE_GRT_REPAIR ?= hold
 export ENGINE_GRT_REPAIR_LAYERS ?= resistance
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/post_global_route_layers.tcl
 # Top route 5 held one M2 short inside the counter band from iteration 20 to past 45, at about two
