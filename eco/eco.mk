@@ -71,6 +71,12 @@ slice-views-r2:
 # run opens the nets of the listed pins before it routes.
 ENGINE_R2_ROUTE_ATTEMPTS := 1 2 3 4
 
+# The result paths are repaired on placement estimates of their moved and new nets, before their
+# global route. On their own global routes the result ports then lost 26.2 ps against those
+# estimates (+10.3 ps repaired at a 10 ps margin, -15.9 ps on the global routes, top revision 2
+# probe 1), so the setup margin takes that loss and 10 ps besides.
+ENGINE_R2_SETUP_MARGIN ?= 40
+
 engine-eco-r2:
 	@test -f $(ENGINE_R2_FROZEN)/6_final.odb -a -f $(ENGINE_R2_FROZEN)/6_final.spef || \
 		{ echo "engine-eco-r2: no routed top with parasitics under $(ENGINE_R2_FROZEN)"; exit 1; }
@@ -84,7 +90,7 @@ engine-eco-r2:
 	cd $(ECO_ROOT) && ECO_DB=$(ENGINE_R2_FROZEN)/6_final.odb ECO_SPEF=$(ENGINE_R2_FROZEN)/6_final.spef \
 		ECO_SDC=constraints/transit_engine_r2.sdc ECO_SLICE_VIEWS=$(SLICE_R2_VIEWS) \
 		ECO_PIN_ORDER='$(ENGINE_R2_PIN_ORDER)' ECO_ROUTE_DB=$(ENGINE_R2_ROUTE_DB) \
-		ECO_OUT_SDC=$(ENGINE_R2_RESULTS)/6_1_fill.sdc ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
+		ECO_OUT_SDC=$(ENGINE_R2_RESULTS)/6_1_fill.sdc ECO_SETUP_MARGIN=$(ENGINE_R2_SETUP_MARGIN) ECO_HOLD_MARGIN=5 \
 		FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DONT_USE_CELLS='$(ENGINE_DONT_USE)' \
 		MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 		$(ECO_OPENROAD) eco/transit_engine_r2.tcl 2>&1 | tee $(ENGINE_R2_LOGS)/7_eco_r2.log; \

@@ -490,6 +490,34 @@ foreach detour [lrange $detours 0 9] {
   puts [format "$label: detour %s, %.1f um of route for %.1f um between its pins" $name $route $span]
 }
 
+# List the nets of the worst result path, with their global routes against their pins' span
+set worst_result [lindex [find_timing_paths -to [get_ports {res*_valid res*_data[*]}] -path_delay max] 0]
+set listed {}
+foreach point [get_property $worst_result points] {
+  if { [catch { get_property $point pin } pin] || $pin eq "" } {
+    continue
+  }
+  # A port's own pin gives the NULL net
+  set sta_net [get_nets -quiet -of_objects $pin]
+  if { $sta_net in {"" NULL} || [get_full_name $sta_net] in $listed } {
+    continue
+  }
+  set name [get_full_name $sta_net]
+  lappend listed $name
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  # A changed net is given with its global route; a frozen one keeps its detailed wire
+  if { $name in $nets } {
+    set route [format "%.1f um of global route" [ord::dbu_to_microns [guide_length $net]]]
+  } else {
+    set route "frozen"
+  }
+  puts [format "$label: worst result path net %s, %s, %.1f um between its pins, arrival %.1f ps" \
+    $name $route [ord::dbu_to_microns [pin_span $net]] [get_property $point arrival]]
+}
+
 # Report the changes and the result
 set changed [expr { [llength $added] + [llength $resized] + [llength $moved] + [llength $removed] }]
 puts [format "$label: %d cells added, %d resized, %d moved, %d removed, %d of %d top cells (%.2f%%),\
