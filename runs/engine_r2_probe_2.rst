@@ -5,9 +5,11 @@ Level ``transit_engine``, revision 2. The edit session of the revision 2 ECO
 (``eco/transit_engine_r2.tcl``) run by hand, without its detailed route, on the same database as
 top revision 2 probe 1 (the first revision's release database of top swap ECO 3, variant
 ``r6_eco_drc_eco`` on this machine), with the slice views of slice revision 2, 2 threads, writing
-to a scratch folder. Two starts: the first with the setup margin alone (scripts of commit b76c131
-and ``ECO_SETUP_MARGIN=40``), the second with the listing of the worst result path added (this
-record's commit); their figures are the same. Command as in top revision 2 probe 1, with
+to a scratch folder. Three starts: the first with the setup margin alone (scripts of commit b76c131
+and ``ECO_SETUP_MARGIN=40``), the second stopped in the new listing of the worst result path (the
+database binding returns a wire's length as a pointer, so frozen nets are now listed without a
+length), and the third ran through (this record's commit); the figures of the first and third are
+the same. Command as in top revision 2 probe 1, with
 ``ECO_SETUP_MARGIN=40``::
 
     openroad -exit -no_splash -threads 2 eco/transit_engine_r2.tcl
@@ -51,7 +53,7 @@ What this shows
 
 The 40 ps margin was not reached on placement estimates (+21.3 ps: the repair ran out of moves on
 the paths it may change), and on the global routes the result ports read -10.9 ps (-15.9 ps in
-probe 1), with 16 more cells changed (3.25% of the top's, limit 12%). The worst result path has
+probe 1), with 24 more cells changed (3.25% of the top's, limit 12%). The worst result path has
 no detour: its register stays where the first revision's pins put it (frozen, as a moved flop
 would change its clock net), and its 300 um to the new pin at the east end are three repeater
 stages of 89 to 102 um on routes within 4% of their span, at 48 to 93 ps a stage. The 16 detours
