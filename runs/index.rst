@@ -21,7 +21,7 @@ Top global-route probe 1 reads the global router's grid in top route 6's globall
 and gives no slack. Top revision 2 run 2 gives its ``signoff run`` in mode ``func_r2`` (TNS of
 the result ports and the internal endpoints together). Top revision 2 probe 1 gives its edit
 session's result-port slack in mode ``func_r2`` on the changed nets' global routes, with the
-frozen nets extracted, and its incremental route's overflow. Top route 7 gives its global route's
+frozen nets extracted, and its incremental route's overflow, and so does top revision 2 probe 2. Top route 7 gives its global route's
 estimate after the repair on global-route parasitics, and the router's markers after iteration 10
 of its detailed route, which was stopped there without a database.
 
@@ -53,4 +53,5 @@ engine_eco_3          top      af8510e        swap ECO    -32.2    -51.1     +3.
 engine_r2_2           top      af8510e        ECO, rev. 2 -1564.9  -130,074  +6.07     --         1      5,919
 engine_r2_probe_1     top      656dab7        GRT, rev. 2 -15.9    --        +185.8    0          --     --
 engine_route_7        top      e914225        GRT; DRT    +2.05    0         +6.92     0          1,566  --
+engine_r2_probe_2     top      a2dea8b        GRT, rev. 2 -10.9    --        +179.4    0          --     --
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
