@@ -325,6 +325,46 @@ foreach net $protected {
 puts "Clock tree: [llength $protected] crossing nets kept free of hold buffers, $scan_taps scan inputs moved behind a buffer"
 estimate_parasitics -placement
 
+# Repair the nets over the library's slew limit
+# The placement's repair ran before the chains were ordered by clock leaf and before the scan
+# inputs above took their buffers. After them the clocked top had 34 pins over the library's
+# 320 ps (a read-index flop driving 251 um at 1,018 ps, scan inputs driving about 220 um from their
+# ports) besides 780 slice input pins over the 80 ps that the slice views hold their inputs to. A
+# repair of every miss met the slice pins' limit too, with 824 buffers, and overflowed M6 at global
+# route (top slew trial 1), so only the nets with a pin over 320 ps are repaired here, with every
+# other net held. ENGINE_CTS_SLEW_REPAIR = 1 turns it on; top route 8 was built without it, and
+# top slew trial 2 judged it at global route.
+source $::env(PROJECT_ROOT)/flow/engine/slew_report.tcl
+if { $::env(ENGINE_CTS_SLEW_REPAIR) ni {0 1} } {
+  utl::error FLW 944 "ENGINE_CTS_SLEW_REPAIR is $::env(ENGINE_CTS_SLEW_REPAIR), not 0 or 1"
+}
+set slow_nets [dict create]
+if { $::env(ENGINE_CTS_SLEW_REPAIR) } {
+  foreach violator [engine_slew_violators] {
+    lassign $violator pin limit slew
+    if { $slew > 320.0 } {
+      set name [engine_slew_net $pin]
+      if { $name eq "" || [$block findNet $name] eq "NULL" } {
+        utl::error FLW 945 "slew repair: no net found for $pin"
+      }
+      dict set slow_nets $name 1
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if { ![dict exists $slow_nets [$net getName]] && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "Clock tree: slew repair on the [dict size $slow_nets] nets with a pin over 320 ps, [llength $held] nets held"
+  repair_design -verbose
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  estimate_parasitics -placement
+}
+
 # Free the delay cells for hold repair
 # The platform's list bars every xp cell and with them the HB delay cells, so hold repair strung
 # BUFx2 cells instead, about ten on every path that needs the 300 ps of pclk.

@@ -64,3 +64,5 @@ report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 report_tns -digits 2
 report_check_types -max_slew -max_capacitance -max_fanout
+source $::env(PROJECT_ROOT)/flow/engine/slew_report.tcl
+engine_slew_report "Repair on global routes"
