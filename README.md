@@ -18,20 +18,25 @@ are recorded in `runs/`.
 
 ## Status
 
-The engine is not signed off, and release 1.0 is not declared. The flow at this commit changes
-the top's global route (top route 7: the channels' capacities and a repair on global-route
-parasitics); its first detailed route under the change was stopped unfinished, so no routed top
-comes from this commit's flow yet, and the top's figures below come from the release databases
-that the flow of commit af8510e built. Figures below are from the runs named: top route 7 and top
-revision 2 probe 1 (commits e914225 and 656dab7), top swap ECO 3 (the release variant of the top, `base_eco_drc_eco`: top route 6 with 43
-flavor swaps in top swap ECO 2, the nets of the router's last markers routed again in top reroute
-1, and 7 more flavor swaps, 4 of them on hold buffers; its `signoff run` and own checks at commit
-af8510e), top revision 2 run 2 (ECO scripts of commit af8510e on that release database, its
-`signoff run` at commit e3d5a7e), top global-route probe 1 (commit af8510e), top reroute 1
-(scripts of commit dcdc5b5, signed off at commit 0943df8), top swap ECO 2 and top routed ECO 1
-(commit b4f9936), top route 6 (flow of commit 3910e1f), top route 5 (commit 63350ef), top route 4
-(flow of commit 384af99), slice revision 2 and slice route 4, both rebuilt from an empty build
-folder in the session of top route 6 and passed again; each run record names its own commit.
+The engine is not signed off, and release 1.0 is not declared. The flow at this commit builds
+top route 8 (flow of commit b76c131: the global route's channel capacities, with hold repaired on
+global-route parasitics). Top route 8 is routed to GDS with its swap ECO and that database has
+run `signoff run` (FAIL: the router's 23 markers, 5 of them shorts, and 5 row clocks at 69.8 ps
+at TT), but the routed ECO stage that routes such markers again, and with it the release variant
+`base_eco_drc_eco`, has not run on it. So the release databases and the top's sign-off figures in
+the table below still come from the flow of commit af8510e. Figures below are from the runs named:
+top route 8 (commit b76c131, its `signoff run` at commit 37da67b), top slew trials 1 and 2
+(commit 37da67b), top revision 2 probe 2 (commit a2dea8b), top route 7 and top revision 2 probe 1
+(commits e914225 and 656dab7), top swap ECO 3 (the release variant of the top, `base_eco_drc_eco`:
+top route 6 with 43 flavor swaps in top swap ECO 2, the nets of the router's last markers routed
+again in top reroute 1, and 7 more flavor swaps, 4 of them on hold buffers; its `signoff run` and
+own checks at commit af8510e), top revision 2 run 2 (ECO scripts of commit af8510e on that
+release database, its `signoff run` at commit e3d5a7e), top global-route probe 1 (commit
+af8510e), top reroute 1 (scripts of commit dcdc5b5, signed off at commit 0943df8), top swap ECO 2
+and top routed ECO 1 (commit b4f9936), top route 6 (flow of commit 3910e1f), top route 5 (commit
+63350ef), top route 4 (flow of commit 384af99), slice revision 2 and slice route 4, both rebuilt
+from an empty build folder in the session of top route 6 and passed again; each run record names
+its own commit.
 
 RTL freeze is declared at commit f730f68. The die outlines are `transit_slice` 135.918 x 75.87 um
 and `transit_engine` 591.624 x 206.82 um. Later RTL changes need a reason from a report, a
@@ -64,26 +69,28 @@ Open, each in `signoff/pending` with its figure and cause:
 
 - Top setup at SS: -32.2 ps on the request net to `u_slice1/req_data[97]`, 3 endpoints and 51.1
   ps in all (top swap ECO 3; -33.9 ps in top reroute 1, -73.9 ps in top route 6).
-- Top slew over 0.32 ns on 1,160 pins (worst 1.41 ns) and one load over its limit. The long nets
-  come from the global route: 371 of the 516 request nets to the north slices run round the south
-  slices through the channels instead of over them on M7 (298 um of wire for 98 um between the
-  ends on one of them, the worst setup path). Top global-route probe 1 read the router's own grid:
-  M7 over the slices keeps 514 to 820 free tracks on each cut, but it is the only vertical layer
-  there, with about 3 free tracks a gcell column against about 25 in the channel between the
-  rows. Its trial at global route on top route 6's tree (`make engine-grt-channel-trial`: M7 at
-  its whole capacity, the channels' vertical layers at 20%) brings 485 of the 516 nets over the
-  slices (138 without the changes), with no overflow and 12.7% less wire. The change is now in
-  the flow for every global route of the top, with a repair of slew, load and hold on the global
-  routes' parasitics (top route 7): at global route 507 of the 516 cross a south slice, setup is
-  +2.05 ps (-38.9 ps, 148 endpoints, in top route 6), hold +6.92 ps, no overflow. Its detailed
-  route was stopped after iteration 10 with 1,566 markers (458 in top route 6), 1,467 of them in
-  the strip's centre band, where the repair's incremental route had filled M4 and M6 to capacity
-  in most gcells (`scripts/grt_band.py`); the capacity change alone leaves that band as top route
-  6 had it. A plain layer assignment for the repair's nets (`ENGINE_GRT_REPAIR_LAYERS=plain`)
-  left the band nearly as full and setup at -659.6 ps, so it is not the cure (top route 7).
+- Top slew over 0.32 ns on 1,160 pins (worst 1.41 ns) and one load over its limit (top swap ECO
+  3). The long nets came from the global route: 371 of the 516 request nets to the north slices
+  ran round the south slices through the channels instead of over them on M7 (top global-route
+  probe 1). The flow now gives M7 its whole capacity and keeps 20% of the channels' vertical
+  layers for every global route of the top. A slew repair on global-route parasitics with an
+  incremental route of its nets filled the strip's centre band, and that detailed route did not
+  converge (top route 7), so the flow repairs hold alone there. Top route 8, built so, routed to
+  23 markers in 3 h 28 min; its swap ECO database has 600 slew pins at SS (worst 0.87 ns), setup
+  -93.8 ps on 2 endpoints (the version counters' read-select tree in the centre band, an INVx1
+  driving 28 fF), hold +4.9 ps, IR drop passing, and flat timing across the slice boundary at
+  -11.0 ps in and +39.7 ps out (release: -140.7 and -19.0 ps). Its remaining slew misses are the
+  slices' own outputs into the top (`u_slice4` and `u_slice5`, 113 to 130 um of top wire) and the
+  request buses' long-wire buffers; a repair after the clock tree does not reach them (top slew
+  trials 1 and 2: with the slice views' 80 ps input limit it overflows M6, held to the nets over
+  320 ps it changes 24 nets and leaves the global route's misses). It fails `clocks` on 5 row
+  clocks of the bucket shadow at 69.8 ps at TT. Its 23 markers need the routed ECO stage (about
+  two and a half hours), which has not run.
 - Flat timing of the hierarchy at SS in mode func: -140.7 ps into the north slices and -19.0 ps
-  out of `u_slice7`. The gap to the top's own run is the slow edges at slice pins whose views hold
-  for 80 ps (specification, Port budgets), from the same detours.
+  out of `u_slice7` (release). The gap to the top's own run is the slow edges at slice pins whose
+  views hold for 80 ps (specification, Port budgets), from the same detours; on top route 8's
+  swap ECO database it is -93.8 ps, the top's own read-select path, with -11.0 ps into and +39.7
+  ps out of the slices.
 - The routed ECO with repair (`make engine-eco-route`) ran to its end for the first time and took
   setup from -35.6 to -700.2 ps (top routed ECO 1): it repaired without the flow's don't-use list,
   so 742 of its 900 repeaters were HB1xp67 delay cells, and with no parasitics on its new nets.
@@ -92,7 +99,8 @@ Open, each in `signoff/pending` with its figure and cause:
 - Top drc: one V1.S.2 marker in the bucket shadow in the drc check's 252 windows (top swap ECO
   3, as in top reroute 1): the router's via to the CLK pin of a row gate (ICGx5p33DC) stands 18.4
   nm corner to corner from a V1 cut of the pin's own port, against the deck's 23 nm, a rule that
-  the technology LEF does not give the router. Not fixed. Two further draws of the release database (seeds 2 and 3) found that
+  the technology LEF does not give the router. Not fixed; top route 8 has it at the same place in
+  a new route, so it follows the gate's place. Two further draws of the release database (seeds 2 and 3) found that
   marker and nothing else; the three draws cover 499 of the die's 1,260 windows (further drc
   draws).
 - Revision 2 of the top (top revision 2 run 2, on the release database): the ECO changes 1,190 of
@@ -106,8 +114,10 @@ Open, each in `signoff/pending` with its figure and cause:
   with the flow's capacities, judges the changed nets on their global routes and gives the slices
   the revision 2 abstract: its edit session on the same release database (top revision 2 probe 1)
   puts the result ports at -15.9 ps on global-route parasitics with 16 detours left, 3.19% of the
-  top's cells changed. It has not been routed in detail nor signed off, and it has to run again
-  on the top's next release database.
+  top's cells changed; repaired at a 40 ps margin for that loss they read -10.9 ps (top revision 2
+  probe 2), the worst path a frozen result register about 300 um from its new pin. It has not
+  been routed in detail nor signed off, and it has to run again on the top's next release
+  database.
 - `make signoff` has not run as one command: it takes about twelve hours on this machine,
   longer than a working session; its steps were run one by one. `make handoff` has built both
   revisions of both levels from the present databases.
