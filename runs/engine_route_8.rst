@@ -136,7 +136,8 @@ Not done, and next
   this working session did not have after the detailed route. Until then the release stays top
   swap ECO 3.
 - The read-select tree of the version counters (an INVx1 driving 28 fF): sized at its cause
-  before routing, since the swap ECO changes flavors only.
+  before routing, since the swap ECO changes flavors only; top slew trial 3 does so (nets over
+  256 ps repaired after the clock tree) at global route.
 - The slices' own outputs into the top (``u_slice4`` and ``u_slice5``, 113 to 130 um at up to
   873 ps) and the request buses' long-wire buffers: a buffer of the top's own beside each slice
   output pin and the planned repeaters (top slew trials 1 and 2 showed that a repair after the

@@ -1,7 +1,7 @@
-Top slew trials 1 and 2
-=======================
+Top slew trials 1 to 3
+======================
 
-Level ``transit_engine``. Two trials at global route, neither adopted. Trial 1: ``repair_design`` added to
+Level ``transit_engine``. Three trials at global route; none is in the flow's default. Trial 1: ``repair_design`` added to
 ``flow/engine/post_cts.tcl`` after the scan chains are ordered by clock leaf and the scan inputs
 take their buffers, on a copy of top route 8's placement (variant ``rd``, ``make engine-grt
 ENGINE_VARIANT=rd ENGINE_CORES=2``: the clock tree and the global route again, 2 threads), with
@@ -79,4 +79,40 @@ buffers of the request buses (BUFx16f driving about 128 um at 600 to 784 ps): ne
 placement's estimate reads as met and that the global route makes slow. Why their routes are that
 slow (layer, detour) was not read. So a repair after the clock tree, targeted or not, is not the
 cure; the slice outputs need a buffer of the top's own beside the pin, and the request buses the
-planned repeaters, each judged on global-route parasitics. ``ENGINE_CTS_SLEW_REPAIR`` stays 0.
+planned repeaters, each judged on global-route parasitics.
+
+Trial 3: the nets over 256 ps
+-----------------------------
+
+Top route 8's worst setup path once routed is the version counters' read-select tree, where an
+INVx1 drives 28 fF at 316 ps on placement estimates: under the 320 ps limit, so no repair took
+it, and in the congested centre band its routed wires made it the top's worst path (-121.8 ps,
+top route 8). Trial 3 repairs every net with a pin over 256 ps to 256 ps as the design's limit
+for that repair (the library's 320 ps is the limit again after it), with the other nets held.
+From the trial's logs::
+
+    Clock tree: slew repair on the 158 nets with a pin over 256 ps, 37259 nets held
+    [INFO RSZ-0039] Resized 16 instances.
+    [INFO RSZ-0038] Inserted 270 buffers in 153 nets.
+    Total          8288012       1223299           14.76%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 801213 um
+    Repair on global routes: done
+    worst slack max 3.60
+    worst slack min 6.20
+    Repair on global routes: 351 pins over their slew limit on 326 nets
+    Repair on global routes: scrub_version\[27\], 2 pins, worst 1356.2 ps (limit 320.0), fanout 1, 118.3 um half perimeter, driver u_slice4 (transit_slice)
+    Repair on global routes: net3004, 1 pins, worst 902.3 ps (limit 320.0), fanout 1, 127.8 um half perimeter, driver wire3005 (BUFx16f_ASAP7_75t_R)
+
+and the centre band (``scripts/grt_band.py``, ``BAND="320 20 400 40"``, full gcells of 4,726)::
+
+    global route        M2    M3    M4    M5    M6    M7
+    top route 8       2400   903  1699   238  2297   117
+    trial 3           2420   938  1695   236  1861   120
+
+A run of the same repair by hand on top route 8's clocked database took the read-select
+inverter from INVx1 to INVx2. At global route the trial has no overflow, 0.4% more wire than top
+route 8, setup +3.60 ps (+8.24 ps) and hold +6.20 ps after 4 hold buffers, and the band no fuller.
+It does not reach the global route's slew misses, which stay the slices' outputs and the long-wire
+buffers (351 pins against 362 in trial 2). Whether the read-select tree then holds once routed in
+detail can only be seen in a detailed route, which was not run; trial 3 is the candidate for the
+next one, with the slice-output buffers.

@@ -23,8 +23,9 @@ the result ports and the internal endpoints together). Top revision 2 probe 1 gi
 session's result-port slack in mode ``func_r2`` on the changed nets' global routes, with the
 frozen nets extracted, and its incremental route's overflow, and so does top revision 2 probe 2. Top route 7 gives its global route's
 estimate after the repair on global-route parasitics, and the router's markers after iteration 10
-of its detailed route, which was stopped there without a database. Top slew trials 1 and 2 give
-trial 2's global route after its hold repair; trial 1 stopped on 4 overflowing gcells. Top route 8
+of its detailed route, which was stopped there without a database. Top slew trials 1 to 3 give
+trial 3's global route after its hold repair (trial 2: -8.06 ps setup, +8.68 ps hold); trial 1
+stopped on 4 overflowing gcells. Top route 8
 gives the ``signoff run`` of its swap ECO database (``base_eco``, not the release variant), with
 the router's markers of its detailed route.
 
@@ -57,6 +58,6 @@ engine_r2_2           top      af8510e        ECO, rev. 2 -1564.9  -130,074  +6.
 engine_r2_probe_1     top      656dab7        GRT, rev. 2 -15.9    --        +185.8    0          --     --
 engine_route_7        top      e914225        GRT; DRT    +2.05    0         +6.92     0          1,566  --
 engine_r2_probe_2     top      a2dea8b        GRT, rev. 2 -10.9    --        +179.4    0          --     --
-engine_slew_trials    top      37da67b        GRT trials  -8.06    -10.34    +8.68     0 (4 in 1) --     --
+engine_slew_trials    top      37da67b        GRT trials  +3.60    0         +6.20     0 (4 in 1) --     --
 engine_route_8        top      b76c131        swap ECO    -93.76   -102.9    +4.95     0          23     5,763
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

@@ -102,9 +102,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_A
   -clk_nets {clk pclk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_FLOW)/post_cts.tcl
-# A repair of the nets with a pin over the library's 320 ps slew, after the chains are ordered
-# (post_cts.tcl). Off in top route 8, which this flow rebuilds; judged at global route by top slew
-# trial 2.
+# A repair of the nets with a pin over this slew (ps) after the chains are ordered, to that slew
+# (post_cts.tcl). Off (0) in top route 8, which this flow rebuilds; judged at global route by top
+# slew trials 2 (320) and 3 (256).
 export ENGINE_CTS_SLEW_REPAIR ?= 0
 export HOLD_SLACK_MARGIN = 10
 

@@ -325,24 +325,29 @@ foreach net $protected {
 puts "Clock tree: [llength $protected] crossing nets kept free of hold buffers, $scan_taps scan inputs moved behind a buffer"
 estimate_parasitics -placement
 
-# Repair the nets over the library's slew limit
+# Repair the nets over a slew threshold
 # The placement's repair ran before the chains were ordered by clock leaf and before the scan
 # inputs above took their buffers. After them the clocked top had 34 pins over the library's
 # 320 ps (a read-index flop driving 251 um at 1,018 ps, scan inputs driving about 220 um from their
 # ports) besides 780 slice input pins over the 80 ps that the slice views hold their inputs to. A
 # repair of every miss met the slice pins' limit too, with 824 buffers, and overflowed M6 at global
-# route (top slew trial 1), so only the nets with a pin over 320 ps are repaired here, with every
-# other net held. ENGINE_CTS_SLEW_REPAIR = 1 turns it on; top route 8 was built without it, and
-# top slew trial 2 judged it at global route.
+# route (top slew trial 1), so only the nets with a pin over ENGINE_CTS_SLEW_REPAIR ps (0 for off)
+# are repaired here, to that slew as the design's limit for this repair, with every other net
+# held; the library's 320 ps is then the design's limit again. Top route 8 was built without it;
+# top slew trial 2 judged 320 ps at global route, and trial 3 256 ps, which takes in the version
+# counters' read-select tree (an INVx1 at 316 ps on placement estimates, route 8's worst setup
+# path once routed).
 source $::env(PROJECT_ROOT)/flow/engine/slew_report.tcl
-if { $::env(ENGINE_CTS_SLEW_REPAIR) ni {0 1} } {
-  utl::error FLW 944 "ENGINE_CTS_SLEW_REPAIR is $::env(ENGINE_CTS_SLEW_REPAIR), not 0 or 1"
+set threshold $::env(ENGINE_CTS_SLEW_REPAIR)
+if { ![string is double -strict $threshold] || $threshold < 0 || $threshold > 320 } {
+  utl::error FLW 944 "ENGINE_CTS_SLEW_REPAIR is $threshold, not 0 or a slew in ps up to 320"
 }
-set slow_nets [dict create]
-if { $::env(ENGINE_CTS_SLEW_REPAIR) } {
+if { $threshold > 0 } {
+  set_max_transition $threshold [current_design]
+  set slow_nets [dict create]
   foreach violator [engine_slew_violators] {
     lassign $violator pin limit slew
-    if { $slew > 320.0 } {
+    if { $slew > $threshold } {
       set name [engine_slew_net $pin]
       if { $name eq "" || [$block findNet $name] eq "NULL" } {
         utl::error FLW 945 "slew repair: no net found for $pin"
@@ -357,11 +362,12 @@ if { $::env(ENGINE_CTS_SLEW_REPAIR) } {
       lappend held $net
     }
   }
-  puts "Clock tree: slew repair on the [dict size $slow_nets] nets with a pin over 320 ps, [llength $held] nets held"
+  puts "Clock tree: slew repair on the [dict size $slow_nets] nets with a pin over $threshold ps, [llength $held] nets held"
   repair_design -verbose
   foreach net $held {
     $net setDoNotTouch 0
   }
+  set_max_transition 320 [current_design]
   estimate_parasitics -placement
 }
 

@@ -83,7 +83,9 @@ Open, each in `signoff/pending` with its figure and cause:
   slices' own outputs into the top (`u_slice4` and `u_slice5`, 113 to 130 um of top wire) and the
   request buses' long-wire buffers; a repair after the clock tree does not reach them (top slew
   trials 1 and 2: with the slice views' 80 ps input limit it overflows M6, held to the nets over
-  320 ps it changes 24 nets and leaves the global route's misses). It fails `clocks` on 5 row
+  320 ps it changes 24 nets and leaves the global route's misses). Held to the nets over 256 ps
+  (top slew trial 3, behind `ENGINE_CTS_SLEW_REPAIR`, off) it takes in the read-select tree with
+  setup +3.60 ps at global route and the centre band no fuller; not yet routed in detail. It fails `clocks` on 5 row
   clocks of the bucket shadow at 69.8 ps at TT. Its 23 markers need the routed ECO stage (about
   two and a half hours), which has not run.
 - Flat timing of the hierarchy at SS in mode func: -140.7 ps into the north slices and -19.0 ps
