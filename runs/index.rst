@@ -58,6 +58,6 @@ engine_r2_2           top      af8510e        ECO, rev. 2 -1564.9  -130,074  +6.
 engine_r2_probe_1     top      656dab7        GRT, rev. 2 -15.9    --        +185.8    0          --     --
 engine_route_7        top      e914225        GRT; DRT    +2.05    0         +6.92     0          1,566  --
 engine_r2_probe_2     top      a2dea8b        GRT, rev. 2 -10.9    --        +179.4    0          --     --
-engine_slew_trials    top      37da67b        GRT trials  +3.60    0         +6.20     0 (4 in 1) --     --
+engine_slew_trials    top      525973c        GRT trials  +3.60    0         +6.20     0 (4 in 1) --     --
 engine_route_8        top      b76c131        swap ECO    -93.76   -102.9    +4.95     0          23     5,763
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

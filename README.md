@@ -25,8 +25,8 @@ run `signoff run` (FAIL: the router's 23 markers, 5 of them shorts, and 5 row cl
 at TT), but the routed ECO stage that routes such markers again, and with it the release variant
 `base_eco_drc_eco`, has not run on it. So the release databases and the top's sign-off figures in
 the table below still come from the flow of commit af8510e. Figures below are from the runs named:
-top route 8 (commit b76c131, its `signoff run` at commit 37da67b), top slew trials 1 and 2
-(commit 37da67b), top revision 2 probe 2 (commit a2dea8b), top route 7 and top revision 2 probe 1
+top route 8 (commit b76c131, its `signoff run` at commit 37da67b), top slew trials 1 to 3
+(commits 37da67b and 525973c), top revision 2 probe 2 (commit a2dea8b), top route 7 and top revision 2 probe 1
 (commits e914225 and 656dab7), top swap ECO 3 (the release variant of the top, `base_eco_drc_eco`:
 top route 6 with 43 flavor swaps in top swap ECO 2, the nets of the router's last markers routed
 again in top reroute 1, and 7 more flavor swaps, 4 of them on hold buffers; its `signoff run` and
