@@ -1,11 +1,17 @@
 Top slew trials 1 to 3
 ======================
 
-Level ``transit_engine``. Three trials at global route; none is in the flow's default. Trial 1: ``repair_design`` added to
-``flow/engine/post_cts.tcl`` after the scan chains are ordered by clock leaf and the scan inputs
-take their buffers, on a copy of top route 8's placement (variant ``rd``, ``make engine-grt
-ENGINE_VARIANT=rd ENGINE_CORES=2``: the clock tree and the global route again, 2 threads), with
-the scripts of this record's commit and that one edit, which is not committed.
+Level ``transit_engine``. Three trials at global route; none is in the flow's default.
+
+Trial 1: ``repair_design`` added to ``flow/engine/post_cts.tcl`` after the scan chains are
+ordered by clock leaf and the scan inputs take their buffers, on a copy of top route 8's
+placement (variant ``rd``, ``make engine-grt ENGINE_VARIANT=rd ENGINE_CORES=2``: the clock tree
+and the global route again, 2 threads), with the scripts of commit a2dea8b and that one edit,
+which was not committed. Trial 2 the same, with the repair held to the nets that have a pin over
+320 ps (variant ``rs``, 2 threads, code of commit 37da67b with the switch on). Trial 3 with the
+threshold at 256 ps (variant ``t3``, 10 threads, ``ENGINE_CTS_SLEW_REPAIR=256``, commit 525973c).
+The code of trials 2 and 3 is committed behind the switch ``ENGINE_CTS_SLEW_REPAIR`` (the
+threshold in ps, 0 for off and the default), since top route 8 was built without it.
 
 Why
 ---
