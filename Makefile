@@ -85,7 +85,9 @@ ci:
 # The sign-off configurations must name the release variant's files
 .PHONY: check-release-variant
 check-release-variant:
-	@for config in signoff/transit_slice.toml signoff/transit_engine.toml; do \
+	@grep -q '^slice = "$(SLICE_RELEASE_VARIANT)_eco"$$' signoff/transit_slice.toml || \
+		{ echo "check-release-variant: signoff/transit_slice.toml does not name $(SLICE_RELEASE_VARIANT)_eco"; exit 1; }
+	@for config in signoff/transit_engine.toml; do \
 		grep -q "transit_slice/$(SLICE_RELEASE_VARIANT)_eco/" $$config || \
 			{ echo "check-release-variant: $$config does not name $(SLICE_RELEASE_VARIANT)_eco"; exit 1; }; \
 		if grep -E "transit_slice/[a-z0-9_]+/" $$config | grep -v "transit_slice/$(SLICE_RELEASE_VARIANT)_eco/"; then \

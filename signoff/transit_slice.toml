@@ -1,10 +1,15 @@
 include = "signoff/transit_slice.limits.toml"
 design = "designs/transit_slice.json"
 
+# The routed variant that sign-off reads: the release variant's ECO (SLICE_RELEASE_VARIANT);
+# signoff run ... -D slice=NAME
+[vars]
+slice = "release_eco"
+
 [files]
-synth = "build/transit_slice/results/asap7/transit_slice/release_eco/1_2_yosys.v"
-odb = "build/transit_slice/results/asap7/transit_slice/release_eco/6_final.odb"
-gds = "build/transit_slice/results/asap7/transit_slice/release_eco/6_final.gds"
+synth = "build/transit_slice/results/asap7/transit_slice/${slice}/1_2_yosys.v"
+odb = "build/transit_slice/results/asap7/transit_slice/${slice}/6_final.odb"
+gds = "build/transit_slice/results/asap7/transit_slice/${slice}/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -50,7 +50,10 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_global_place.tcl
+# The cell that drives every output pin (output_drivers.tcl); empty for the flow's own port buffers
+# (BUFx2), as in slice route 4, which this flow rebuilds.
+export SLICE_OUTPUT_DRIVER ?=
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_place.tcl
 # Extraction put the scan enable tree 5% over the 320 ps slew limit, so every repair_design
 # leaves 15% spare.

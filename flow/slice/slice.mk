@@ -70,7 +70,7 @@ slice-eco:
 
 # Hand-off views of the routed slice for the top, each corner in an openroad session of its own.
 # They are written beside the run and moved into build/views together once all three exist.
-SLICE_VIEWS := $(SLICE_ROOT)/build/views
+SLICE_VIEWS ?= $(SLICE_ROOT)/build/views
 SLICE_VIEWS_STAGE := $(SLICE_RESULTS)/views
 SLICE_VIEWS_DEPS ?= slice-finish
 
