@@ -26,6 +26,9 @@ ENGINE_R2_PIN_ORDER ?= 0 1 2 3 4 5 6 7
 
 ECO_SLICE_FILL_CELLS = $(shell $(SLICE_ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
 ECO_OPENROAD = openroad -exit -no_splash -threads $(ECO_THREADS)
+# The top's ECO routes over the whole die, as the routed ECO stage does, so it takes the top's
+# pinned thread count; at 4 threads its detailed route would take about three times as long.
+ENGINE_R2_OPENROAD = openroad -exit -no_splash -threads $(ENGINE_CORES)
 
 .PHONY: slice-eco-r2 slice-views-r2 engine-eco-r2 check-eco-r2 check-eco-r2-fails
 
@@ -93,7 +96,7 @@ engine-eco-r2:
 		ECO_OUT_SDC=$(ENGINE_R2_RESULTS)/6_1_fill.sdc ECO_SETUP_MARGIN=$(ENGINE_R2_SETUP_MARGIN) ECO_HOLD_MARGIN=5 \
 		FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DONT_USE_CELLS='$(ENGINE_DONT_USE)' \
 		MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
-		$(ECO_OPENROAD) eco/transit_engine_r2.tcl 2>&1 | tee $(ENGINE_R2_LOGS)/7_eco_r2.log; \
+		$(ENGINE_R2_OPENROAD) eco/transit_engine_r2.tcl 2>&1 | tee $(ENGINE_R2_LOGS)/7_eco_r2.log; \
 		test $${PIPESTATUS[0]} -eq 0
 	cd $(ECO_ROOT) && for attempt in $(ENGINE_R2_ROUTE_ATTEMPTS); do \
 		ECO_ROUTE_LABEL="Top r2 ECO route" ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_DB=$(ENGINE_R2_ROUTE_DB) \
@@ -102,7 +105,7 @@ engine-eco-r2:
 			ECO_GRT_LAYERS=flow/engine/grt_layers.tcl \
 			FLOW_HOME=$(FLOW_HOME) FILL_CELLS='$(ENGINE_FILL_CELLS)' \
 			MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
-			$(ECO_OPENROAD) flow/common/incremental_route.tcl 2>&1 | tee $(ENGINE_R2_LOGS)/7_eco_r2_route_$$attempt.log; \
+			$(ENGINE_R2_OPENROAD) flow/common/incremental_route.tcl 2>&1 | tee $(ENGINE_R2_LOGS)/7_eco_r2_route_$$attempt.log; \
 		status=$${PIPESTATUS[0]}; \
 		test $$status -eq 0 && break; \
 		test $$status -eq 3 || { echo "engine-eco-r2: route attempt $$attempt failed with status $$status"; exit 1; }; \
@@ -110,7 +113,7 @@ engine-eco-r2:
 	done; \
 	test -f $(ENGINE_R2_RESULTS)/6_1_fill.odb || \
 		{ echo "engine-eco-r2: detailed routing stopped in all $(words $(ENGINE_R2_ROUTE_ATTEMPTS)) attempts"; exit 1; }
-	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_R2_VARIANT) NUM_CORES=$(ECO_THREADS) SLICE_VIEWS=$(SLICE_R2_VIEWS) \
+	$(ENGINE_ORFS) FLOW_VARIANT=$(ENGINE_R2_VARIANT) NUM_CORES=$(ENGINE_CORES) SLICE_VIEWS=$(SLICE_R2_VIEWS) \
 		ADDITIONAL_GDS=$(SLICE_R2_RESULTS)/6_final.gds do-6_report do-gds
 
 # Change limits of each level against its frozen database

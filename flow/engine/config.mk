@@ -97,8 +97,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 100}
 # balanced against the internal tree that each slice view gives, and repairs once the port budgets
 # count from the built tree.
 export PRE_CTS_TCL = $(ENGINE_FLOW)/pre_cts.tcl
-# 1 puts each of the shadow's row gates at the centre of its row's flops before the tree is built
-# (pre_cts.tcl); 0 in top route 8, which this flow rebuilds.
+# A row gate whose farthest flop lies more than this many um away moves to the centre of its row's
+# flops before the tree is built (pre_cts.tcl); 0, none, in top route 8, which this flow rebuilds.
 export ENGINE_ROW_GATE_CENTRE ?= 0
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \

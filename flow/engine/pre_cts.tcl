@@ -22,9 +22,13 @@ puts "Clock tree: 8 slice clock pins taken off clk"
 # TT once routed (69.8 ps at most, g_row[118]: its gate at x 49.6 um, five of its flops at x 7 to
 # 12 um) all had ICGx8DC, the family's largest gate, so the wire, not the gate, set the slew. At the
 # centre of its flops' box the farthest flop lies 22 um from its gate at the median and 36 um at
-# most. With ENGINE_ROW_GATE_CENTRE set, each gate that drives only flops moves there before the
-# tree is built, and the gates are legalized.
-if { $::env(ENGINE_ROW_GATE_CENTRE) } {
+# most. Moving all 256 gates there (top trial 4) raised the global route's demand by 6% and left 33
+# overflow in the shadow's box, where the same placement without the moves routed clean (top trial
+# 5), so only the gates whose farthest flop lies more than ENGINE_ROW_GATE_CENTRE um away (0 for
+# none) move there before the tree is built, and are legalized: 87 of 256 at 45 um on top route 8,
+# with all eight rows over 50 ps at TT among them or within 3 um of the threshold.
+if { $::env(ENGINE_ROW_GATE_CENTRE) > 0 } {
+  set limit [expr { $::env(ENGINE_ROW_GATE_CENTRE) * [$block getDbUnitsPerMicron] }]
   set ::engine_gates_moved 0
   foreach inst [$block getInsts] {
     if { ![string match ICG* [[$inst getMaster] getName]] } {
@@ -52,6 +56,16 @@ if { $::env(ENGINE_ROW_GATE_CENTRE) } {
     if { !$flops_only || ![llength $xs] } {
       continue
     }
+    set gate_box [$inst getBBox]
+    set gate_x [expr { ([$gate_box xMin] + [$gate_box xMax]) / 2 }]
+    set gate_y [expr { ([$gate_box yMin] + [$gate_box yMax]) / 2 }]
+    set farthest 0
+    foreach x $xs y $ys {
+      set farthest [expr { max($farthest, abs($x - $gate_x) + abs($y - $gate_y)) }]
+    }
+    if { $farthest <= $limit } {
+      continue
+    }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
     set master [$inst getMaster]
@@ -61,9 +75,9 @@ if { $::env(ENGINE_ROW_GATE_CENTRE) } {
     incr ::engine_gates_moved
   }
   if { $::engine_gates_moved == 0 } {
-    utl::error FLW 1001 "no row gate found to centre"
+    utl::error FLW 1001 "no row gate with a flop over $::env(ENGINE_ROW_GATE_CENTRE) um away to centre"
   }
   detailed_placement
   check_placement
-  puts "Clock tree: $::engine_gates_moved row gates centred in their rows and legalized"
+  puts "Clock tree: $::engine_gates_moved row gates with a flop over $::env(ENGINE_ROW_GATE_CENTRE) um away centred in their rows and legalized"
 }

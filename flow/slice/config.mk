@@ -56,8 +56,9 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_global_place.tcl
 export SLICE_OUTPUT_DRIVER ?=
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_place.tcl
 # Extraction put the scan enable tree 5% over the 320 ps slew limit, so every repair_design
-# leaves 15% spare.
-export SLEW_MARGIN = 15
+# leaves 15% spare. With BUFx6f output drivers (slice drive trial 1) the routed placement buffers
+# of three high-fanout nets came out up to 14 ps over at 15%; slice drive trial 2 takes 25%.
+export SLEW_MARGIN ?= 15
 
 # Clock tree
 # Repair after the tree runs in post_cts.tcl, once the port budgets count from the built tree.

@@ -125,6 +125,72 @@ for { set round 0 } { $round < 40 && [hold_slack] < $hold_floor } { incr round }
   }
 }
 
+# Swap the drivers of slew misses to a faster threshold
+# The placement's repair buffers of high-fanout nets (BUFx10 on 26 to 75 loads) were routed up to
+# 14 ps over the 320 ps limit in the slice with BUFx6f output drivers (slice drive trial), where
+# slice route 4 passed. A faster flavor of the driver keeps its layout and sharpens its edge; each
+# swap stands only if the net's worst slew falls and hold at the fast corner stays above the floor.
+# There it took 23 misses to 13: the slew of those nets is the wire's, and a flavor gains 2 ps at
+# most, so the lasting fix is the repair's margin (SLEW_MARGIN).
+proc slew_violators { corner } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner $corner
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc net_slew { net corner } {
+  set worst 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr { max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+  }
+  return $worst
+}
+set slew_start [llength [slew_violators slow]]
+for { set round 0 } { $round < 10 && [llength [slew_violators slow]] > 0 } { incr round } {
+  set drivers {}
+  foreach name [slew_violators slow] {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+    }
+  }
+  set improved 0
+  dict for {name net_name} $drivers {
+    set inst [get_cells $name]
+    set cell [get_property $inst ref_name]
+    if { ![regexp {^(.*_ASAP7_75t_)(R|L)$} $cell -> stem flavor] } {
+      continue
+    }
+    set faster [expr { $flavor eq "R" ? "${stem}L" : "${stem}SL" }]
+    set net [get_nets $net_name]
+    set before [net_slew $net slow]
+    swap_cell $inst $faster
+    if { [hold_slack] < min($hold_floor, $hold_start) || [net_slew $net slow] >= $before } {
+      swap_cell $inst $cell
+      continue
+    }
+    lappend swaps [list $name $cell $faster]
+    set improved 1
+    puts "$::eco_label: $name $cell to $faster for slew, [format %.1f $before] to\
+      [format %.1f [net_slew $net slow]] ps on $net_name"
+  }
+  if { !$improved } {
+    break
+  }
+}
+puts "$::eco_label: slew misses at the slow corner $slew_start before the slew swaps,\
+  [llength [slew_violators slow]] after"
+
 # Report the result
 puts "$::eco_label: [llength $swaps] cells swapped, worst setup [format %.1f [setup_slack]] ps at\
   the slow corner, worst hold [format %.1f [hold_slack]] ps at the fast corner"
