@@ -435,6 +435,16 @@ macros' M4 power stripes, and M6 straps that are the slice's supply pins.
 The slice builds its own clock tree from its ``clk`` pin, with the macros' clock pins on the
 register tree. RVT is the primary threshold, and LVT and SLVT are used for repair.
 
+Each output pin is driven by a port buffer at the pin. The slice is closed for a 5 fF load at its
+outputs, and the flow's smallest buffer, BUFx2, serves that load, but at the top a north slice's
+result pin drives the M7 run over the south slice to its repeater (12.3 fF routed straight, 47.4
+fF where the route went round, top route 8) and a south slice's scrub, statistics and event pins
+drive 113 to 130 um of top wire. At 46 fF a BUFx2 at the slow corner gives a 270 ps edge and a
+BUFx6f 116 ps, so the output drivers are BUFx6f, and the repairs keep 25% slew margin, because
+with 15% three high-fanout placement buffers were routed up to 14 ps over the 320 ps limit (slice
+drive trials 1 and 2). Slice route 4, the present release, still has BUFx2 drivers and 15%; the
+change takes effect with the next top route, since the top's placement reads the slice's views.
+
 Top
 ---
 
