@@ -100,7 +100,10 @@ are among them or within 3 um of the threshold (``ENGINE_ROW_GATE_CENTRE`` is no
   one gcell at (567.7, 78.7) um on M6 over ``u_slice6``, where M6 has no capacity: the global
   router forced two broadcast nets to ``u_slice7`` (``bcast_bucket_index[7]`` and
   ``bcast_bucket_current[3]``, from long-wire buffers in the strip at x 533 to 537 um, 1 to 3 um
-  from their slice pins) round through it instead of straight up M7. Every global route of the
+  from their slice pins) round through it instead of straight up M7. Over ``u_slice6`` from x 528
+  to 542 um, M7 is full in 318 of 2,714 gcells in trial 6 and 312 in trial 5 (scripts/grt_band.py,
+  ``BAND="528 47 542 115"``; where in the band those lie was not read); trial 5 found the two
+  nets a path and trial 6 did not. Every global route of the
   top since top route 6 has needed 28 to 30 of the router's 30 extra iterations, so it is close to
   its limit over column 3. The stage stopped there, so trial 6 has no repair, slack or slew figure
   at global route.
