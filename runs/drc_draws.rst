@@ -192,3 +192,21 @@ seed 3  (383.9, 28.9) (349.3, 19.1) (383.9, 19.1) (334.6, 28.9) (48.7, 19.1) (35
         (531.8, 88.1) (107.0, 48.6) (561.4, 68.3) (492.4, 78.2) (512.1, 157.0) (541.6, 147.1)
         (450.4, 78.2) (517.9, 88.1)
 ======= =========================================================================================
+
+Top, release database of top reroute 2
+--------------------------------------
+
+Two further draws on the top's new release database (variant ``base_eco_drc_eco``, top reroute
+2), each with the drc check alone, beside the clean-clone CI run (commit 5f7c50f's sign-off
+configuration, the same database as the record of top reroute 2)::
+
+    signoff run signoff/transit_engine.toml --only drc --seed 2 -j 3 --out build/signoff/transit_engine_drc_seed2
+    signoff run signoff/transit_engine.toml --only drc --seed 3 -j 3 --out build/signoff/transit_engine_drc_seed3
+
+Each took about 75 minutes and ran the deck on 252 of the die's 1,260 windows. Both found the
+two V1.S.2 markers at (48.38, 8.54) and (52.66, 30.88) um that the whole ``signoff run`` of top
+reroute 2 shows, and nothing else; 328,043 and 324,862 markers fell in the 20 rules that stock
+blocks break too, which the check does not judge. By ``scripts/drc_windows.py`` on the three
+folders (``build/signoff/transit_engine/drc`` for the whole run's draw and the two seeds'), 134,
+131 and 133 windows have a corner below y = 40 um, the three draws share 95 windows, and together
+they cover 496 distinct windows of the 1,260; the windows are listed by the same command.
