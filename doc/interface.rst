@@ -250,8 +250,11 @@ Address             Name     Access Reset       Fields
 =================== ======== ====== =========== ==============================================
 
 * A PUBLISH write ends with PSLVERR and changes nothing while STATUS bit 1 is 0.
-* A BUCKET write ends with PSLVERR and changes nothing while the bucket is in transition. Otherwise it is written into all eight slices with stamp V + 1, valid 1
-  and parity. You must give the bucket's present current backend as the previous backend.
+* A BUCKET write ends with PSLVERR and changes nothing while the bucket is in transition.
+  Otherwise it is written into all eight slices with stamp V + 1, valid 1 and parity. You must
+  give the bucket's present current backend as the previous backend. A bucket that is not valid
+  has no present backend, so its first write may give any previous backend, and one equal to the
+  current backend writes it stable.
 * STATUS bit 1 is 1 when V + 2 is free, as defined in the specification, section Versions.
 * Writing 1 to an ERRORS bit clears it. An error in the cycle of the clear sets the bit again.
   Bit 3 is set when the parity-error statistic of any slice changes. The top watches that
@@ -357,7 +360,10 @@ remap against publish                           The APB port serializes them. A 
 second remap of one bucket                      Refused with PSLVERR while the bucket is in
                                                 transition after the first.
 count events and closes on one counter          The net change of the cycle is applied and
-in one cycle                                    judged for underflow and saturation.
+in one cycle                                    judged for underflow and saturation. A close may
+                                                transfer from the edge at which its result is
+                                                sampled at the pins, and it is never applied
+                                                before that result's count event.
 several lanes naming one version                Each valid lane counts one close.
 close of a version that is not live             Ignored, ERRORS bit 0 set. This covers retired
                                                 versions and versions not yet published.
@@ -395,10 +401,11 @@ APB reset during an access                      The access is abandoned. A write
                                                 if the register file had received it, and not
                                                 otherwise. Reads have no side effect. Core state
                                                 is unchanged.
-first access after the APB reset                Served normally when its setup phase is sampled
-                                                on the third ``pclk`` edge after ``presetn``
-                                                rises or later. It can take a few more cycles
-                                                while the old acknowledge falls.
+first access after the APB reset                An access is served from the first ``pclk``
+                                                edge after ``presetn`` rises. PREADY stays low
+                                                until the front end has left reset. The access
+                                                can take a few more cycles while the old
+                                                acknowledge falls.
 APB reset and core reset together               Each acts as alone. Accesses end with PSLVERR
                                                 until the front end sees the core ready.
 =============================================== =================================================

@@ -174,10 +174,11 @@ The insert-and-spill controller drains the queue in idle reads, which are cycles
 lookup at the read stage. It reads the head's transit set and spill set, then writes the entry
 into the lowest free transit way, or else the lowest free spill way, or else drops it and counts
 an insert drop. A way is free when it is invalid, has bad parity or holds a version that is not
-newer than O. Inserts are taken one at a time in queue order. A second insert to the same set
-therefore sees the first one's way as taken. A head whose version is no longer newer than O when its sets
-are read leaves the queue without being written and without being counted, because a retired
-entry written after the scrubber has passed its set could match again a lap later.
+newer than O. Inserts are taken one at a time in queue order. Each holds the controller for at
+least five cycles from its idle read. A second insert to the same set therefore sees the first
+one's way as taken. A head whose version is no longer newer than O when its sets are read leaves
+the queue without being written and without being counted, because a retired entry written after
+the scrubber has passed its set could match again a lap later.
 
 A queue entry stays searchable until its write has reached the macro and every lookup that read
 the SRAM in or before the cycle of that write has passed the decision stage. An entry that is
@@ -193,7 +194,8 @@ and then writes back only the words that change:
 * a tier entry that is valid and not newer than O, or that has bad parity, is overwritten with
   zero and counted as a scrub free, and bad parity is also counted as a parity error,
 * a bucket whose parity is good, whose stamp is not newer than O and whose backends differ is
-  aged by copying its current backend to its previous backend, with new parity,
+  aged by copying its current backend to its previous backend, with new parity, in a write
+  masked to that bucket's half of the word,
 * a bucket with bad parity is left unwritten and counted as a parity error, so it keeps
   returning tier error until it is rewritten through BUCKET.
 
@@ -238,7 +240,8 @@ scrub passes. Lookups, results and count events continue at full rate throughout
 
 Operation without losses needs idle reads in each slice for three things:
 
-* one idle read per tracked new connection, with up to ``QUEUE_DEPTH`` of them waiting,
+* one idle read per tracked new connection, coming at least five cycles after the idle read of
+  the insert before it, with up to ``QUEUE_DEPTH`` of them waiting,
 * 128 idle reads per scrub pass,
 * enough passes for the ring. A retired version number is free again only after every slice
   has finished a pass that began after it retired. A pass that is running at retirement does
@@ -252,12 +255,15 @@ needs is
 
    idle share >= n + 256 / ((63 - L) x T)
 
-where n is the share of cycles that carry a tracked new connection. For example, with L = 8 and a
-publish every 10 us (T = 10,000 cycles), the scrubber needs 256 / 550,000, or about 0.05% of the
-cycles. Because the ring term is small, the insert term n sets the idle share in practice. Each
-tracked connection also holds a tier entry until its bucket leaves transition, and a slice has
-512 transit and 256 spill entries, of which a flow can use only the four transit ways of its
-transit set and the two spill ways of its spill set.
+where n, the share of cycles that carry a tracked new connection, is at most 0.2. For example,
+with L = 8 and a publish every 10 us (T = 10,000 cycles), the scrubber needs 256 / 550,000, or
+about 0.05% of the cycles. Because the ring term is small, the idle share is set mainly by n.
+The insert rate, however, is limited by the five cycles for which each insert holds the
+controller. When more than one cycle in five carries a tracked new connection, the queue
+therefore fills and further tracked new connections are returned as dropped, whatever the idle
+share. Each tracked connection also holds a tier entry until its bucket leaves transition, and a
+slice has 512 transit and 256 spill entries, of which a flow can use only the four transit ways
+of its transit set and the two spill ways of its spill set.
 
 Pipeline
 ========
@@ -387,13 +393,13 @@ APB reset
 
 An APB reset resets only the front end. It has no effect on lookups, results, counters, V, O or
 the registers. Counting rising edges of ``pclk`` after ``presetn`` changes, the front end enters
-reset on edge 3 after the fall and serves an access whose setup phase is sampled on edge 3 after
-the rise or later. During the reset PREADY is low and no access completes. An access cut by the
-reset is abandoned. The register file sees its request fall, drops its acknowledge and any answer
-it had not yet returned. A write cut this way has taken effect if the register file had already
-received it, and not otherwise. The front end raises no new request until it has seen the old
-acknowledge fall. The first access after the reset is served correctly but can take a few
-more ``pclk`` cycles.
+reset on edge 3 after the fall. An access is served from the first ``pclk`` edge after
+``presetn`` rises. PREADY stays low until the front end has left reset, and no access completes
+during the reset. An access cut by the reset is abandoned. The register file sees its request
+fall, drops its acknowledge and any answer it had not yet returned. A write cut this way has
+taken effect if the register file had already received it, and not otherwise. The front end
+raises no new request until it has seen the old acknowledge fall. The first access after the
+reset is served correctly but can take a few more ``pclk`` cycles.
 
 Modes
 =====
@@ -742,7 +748,7 @@ M7           8 pairs 0.544 um wide, 0.096 um apart, every     pairs 0.544 um wid
 M8           pairs 0.46 um wide, 0.08 um apart, every         pairs 0.46 um wide, 0.62 um
              1.08 um, with a VSS and a VDD strap over each    apart, every 2.16 um
              M6 pair
-M9           pairs 0.46 um wide, 0.62 um apart, every 2.16 um, over the whole die
+M9           pairs 0.46 um wide, 0.62 um apart, every 2.16 um     the same, over the whole die
 ============ ================================================ ============================
 
 Straps under 0.5 um wide keep the 0.04 um spacing of narrow M8 and M9, so the two layers, which
