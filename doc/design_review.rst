@@ -78,9 +78,12 @@ column names the testbench run (by its plusargs) or the layout run that covers t
      - A 1 ns acknowledge pulse cut by a core reset can complete an OKAY read of zero, and an
        access during the reset waits with PREADY low.
      - medium
-     - A core-ready level is synchronized into the ``pclk`` domain, the front end ends accesses
-       with PSLVERR while it is low, and the register file resets its response to the error
-       state.
+     - A core-ready level is synchronized into the ``pclk`` domain. The front end ends every
+       access with PSLVERR while its copy is low, and ends an access that has seen no
+       acknowledge when its copy falls. A core reset clears only the register file's
+       acknowledge. The response word and error bit change only when the next access is
+       executed, and the register file takes a request only after it has seen the request line
+       low while the core is ready.
      - ``+test=reset_core``, ``+test=reset_apb``
    * - DR-9
      - A result register under column 0 is 440 to 500 um from its revision 2 pin, about 385 ps

@@ -385,13 +385,17 @@ APB and resets
 =============================================== =================================================
 Case                                            Outcome
 =============================================== =================================================
-access while the core reset or the              PSLVERR and PRDATA 0 from the front end, without
-initialization pass runs                        reaching the register file.
+access while the core reset or the              PSLVERR and PRDATA 0 from the front end. The
+initialization pass runs                        register file never performs the access, even
+                                                when the front end has already raised its
+                                                request.
 core reset during an access                     The access ends with its correct answer if the
-                                                register file had answered before its reset, and
-                                                otherwise with PSLVERR and PRDATA 0. It is never
-                                                performed after the reset. A write's effect is
-                                                cleared by the reset in either case.
+                                                front end has received the register file's
+                                                acknowledge by the time its copy of core ready
+                                                falls, and otherwise with PSLVERR and PRDATA 0
+                                                from the front end. It is never performed after
+                                                the reset. A write's effect is cleared by the
+                                                reset in either case.
 first access after the core reset               Served normally when its setup phase is sampled
                                                 at least 40 ns after ``close_ready`` rises, and
                                                 refused when less than 10 ns after. Between the

@@ -381,12 +381,20 @@ therefore leaves the top's result register on edge 10.
 The core-ready level (``close_ready``) is synchronized into the ``pclk`` domain. While the front
 end sees it low, it ends each access with PSLVERR and PRDATA 0 by itself. An access whose setup
 phase is sampled at least 40 ns after ``close_ready`` rises is served, and one sampled less than
-10 ns after it is refused. An access that is open when a core reset begins ends with its correct
-answer if the register file had answered it before its reset, and otherwise with PSLVERR,
-because the register file resets its response to the error state. After a core reset the
-register file acts on no request until it has seen the request line low, so an access that was
-open at the reset is never performed late. The effect of a write that was open at the reset is
-lost with the rest of the core state.
+10 ns after it is refused.
+
+An access that is open when a core reset begins ends with its correct answer if the front end
+has received the register file's acknowledge by the time its copy of core ready falls.
+Otherwise the front end ends the access with PSLVERR and PRDATA 0 when its copy falls. A core
+reset clears the register file's acknowledge but keeps its response word and error bit. These
+change only when the register file executes the next access, before it raises the acknowledge,
+and are therefore stable while the front end captures them. The register file takes a request
+only after it has seen the request line low while the core is ready, and it clears this arming
+while the core is not ready. Because the front end raises its request on a copy of core ready
+that is two to three ``pclk`` edges old, a request can arrive during a core reset or the
+initialization pass, and the register file never takes it. An access that was open at the reset
+is never performed late either. The effect of a write that was open at the reset is lost with
+the rest of the core state.
 
 APB reset
 ---------

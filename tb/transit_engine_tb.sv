@@ -25,6 +25,7 @@ module transit_engine_tb;
   localparam int INIT_MAX = 1000;
   localparam int SETTLE_CYCLES = 2000;
   localparam int HOLD_AFTER = 16;
+  localparam int READY_EDGE = 133;
 
   // Clocks and resets
   realtime clk_period;
@@ -151,6 +152,7 @@ module transit_engine_tb;
   longint       fall_cycle;
   longint       rise_cycle;
   bit           ready_seen;
+  longint       ready_cycle;
   bit           ready_late_reported;
   bit           first_result_reported;
   bit [5:0]     owed [$];
@@ -198,10 +200,23 @@ module transit_engine_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // Each half period of pclk is lengthened by at most 40 ps until its lag reaches the wanted
+  // value, so that the reset cases can move pclk's phase against clk within 1% of its period.
+  realtime pclk_lag;
+  realtime pclk_lag_wanted;
+
   initial begin
     pclk = 0;
+    pclk_lag = 0;
+    pclk_lag_wanted = 0;
     #3.7;
-    forever #5.0 pclk = ~pclk;
+    forever begin
+      realtime step;
+      step = pclk_lag_wanted - pclk_lag;
+      if (step > 0.04) step = 0.04;
+      pclk_lag += step;
+      #(5.0 + step) pclk = ~pclk;
+    end
   end
 
   // Per-cycle driver and checker
@@ -357,6 +372,7 @@ module transit_engine_tb;
       if (close_ready === 1'b1) begin
         if (cycle < rise_cycle + RESET_RELEASE + INIT_MIN - 4) fail("close_ready rose before the initialization pass could end");
         ready_seen = 1;
+        ready_cycle = cycle;
       end
       else if (close_ready !== 1'b0) begin
         fail($sformatf("close_ready is %b", close_ready));
@@ -1240,7 +1256,161 @@ module transit_engine_tb;
       read_expect(REG_CONTROL, 32'h1);
       read_expect(REG_ID, ID_VALUE);
     end
+
+    // Cut writes with a short core reset just after their setup phase
+    for (int pass = 0; pass < 12; pass++) begin
+      shift_pclk(0.29);
+      cut_write(pass % 4, pass / 2, pass % SLICES);
+    end
+
+    // Sample a write's setup phase after a short core reset, while the front end still sees core ready
+    for (int pass = 0; pass < 24; pass++) begin
+      shift_pclk(0.41);
+      cut_write_early(pass % 4, 11.0 + pass / 2, pass % SLICES);
+    end
+
+    // Sweep a core reset across the acknowledge of a read
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      shift_pclk(0.47);
+      cut_read_sweep();
+    end
     compare_state();
+  endtask
+
+  // Move pclk later against clk
+  task automatic shift_pclk(realtime amount);
+    pclk_lag_wanted += amount;
+    wait (pclk_lag_wanted - pclk_lag < 0.001);
+    @(posedge pclk);
+  endtask
+
+  // Release rst_n three cycles after the next clk edge
+  task automatic release_core_reset();
+    repeat (3) @(posedge clk);
+    #(0.3 * clk_period);
+    rst_n = 1;
+  endtask
+
+  // Wait until close_ready has been high for 40 ns
+  task automatic wait_reset_end();
+    while (!ready_seen) begin
+      @(negedge clk);
+      if (cycle > rise_cycle + INIT_MAX + 50) begin
+        fail("core ready never rose");
+        finish_run();
+      end
+    end
+    if (ready_cycle != rise_cycle + READY_EDGE)
+      fail($sformatf("close_ready rose after edge %0d from rst_n rising, expected %0d", ready_cycle - rise_cycle, READY_EDGE));
+    #40;
+  endtask
+
+  // Check the reset state
+  task automatic check_reset_state(int s);
+    wait_reset_end();
+    read_expect(REG_VERSION, 32'h0);
+    read_expect(REG_CONTROL, 32'h1);
+    read_expect(REG_INJECT, 32'h0);
+    send(s, find_key(9));
+    wait_directed();
+  endtask
+
+  // Write of each kind that a core reset must undo
+  function automatic void write_case(int kind, output bit [11:0] address, output bit [31:0] data, output string name);
+    case (kind)
+      0: begin address = REG_PUBLISH; data = $urandom; name = "PUBLISH"; end
+      1: begin address = REG_CONTROL; data = 32'h0; name = "CONTROL"; end
+      2: begin address = REG_INJECT; data = 32'h0001_0003; name = "INJECT"; end
+      default: begin address = REG_BUCKET; data = {8'd9, 12'h099, 12'h099}; name = "BUCKET"; end
+    endcase
+  endfunction
+
+  // Write cut by a core reset that falls a few cycles after its setup phase is sampled
+  task automatic cut_write(int kind, int delay, int s);
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [31:0] rdata;
+    bit        slverr;
+    bit        completed;
+    string     name;
+    write_case(kind, address, data, name);
+    $display("reset_core: %s write, rst_n low %0d cycles after its setup phase, pclk lag %0.2f ns", name, delay, pclk_lag);
+    fork
+      apb_transfer(1, address, data, rdata, slverr, completed);
+      begin
+        @(posedge apb_psel);
+        @(posedge pclk);
+        repeat (delay + 1) @(posedge clk);
+        #(0.3 * clk_period);
+        rst_n = 0;
+        release_core_reset();
+      end
+    join
+    if (!completed) fail($sformatf("%s write cut by a core reset did not complete", name));
+    else $display("reset_core: the write ended with %s", slverr ? "PSLVERR" : "OKAY");
+    check_reset_state(s);
+  endtask
+
+  // Write whose setup phase is sampled a given time after rst_n falls for three cycles
+  task automatic cut_write_early(int kind, realtime lead, int s);
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [31:0] rdata;
+    bit        slverr;
+    bit        completed;
+    string     name;
+    write_case(kind, address, data, name);
+    $display("reset_core: %s setup phase sampled %0.1f ns after rst_n falls, pclk lag %0.2f ns", name, lead, pclk_lag);
+    fork
+      begin
+        @(posedge pclk);
+        #(30.0 - lead);
+        rst_n = 0;
+        release_core_reset();
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        #1;
+        apb_transfer(1, address, data, rdata, slverr, completed, 1);
+      end
+    join
+    if (!completed) fail($sformatf("%s write after a short core reset did not complete", name));
+    else if (slverr !== 1'b1) fail($sformatf("%s write sampled in the initialization pass ended OKAY", name));
+    else $display("reset_core: the write ended with PSLVERR");
+    check_reset_state(s);
+  endtask
+
+  // Reads of ID cut by a core reset at later and later times
+  // The register file answers at a time that the reset does not move, so once one read has ended
+  // OKAY every later reset must leave the answer too.
+  task automatic cut_read_sweep();
+    bit [31:0] rdata;
+    bit        slverr;
+    bit        completed;
+    bit        answered;
+    realtime   offset;
+    answered = 0;
+    for (int step = 0; step < 12; step++) begin
+      offset = 0.7 + 1.9 * step;
+      fork
+        apb_transfer(0, REG_ID, 0, rdata, slverr, completed);
+        begin
+          @(posedge apb_psel);
+          @(posedge pclk);
+          #(offset);
+          rst_n = 0;
+          release_core_reset();
+        end
+      join
+      $display("reset_core: rst_n low %0.1f ns after the setup phase of an ID read, pclk lag %0.2f ns: %s", offset, pclk_lag,
+               !completed ? "no completion" : slverr ? "PSLVERR" : "OKAY");
+      if (!completed) fail("ID read cut by a core reset did not complete");
+      else if (slverr !== 1'b0 && rdata !== 0) fail($sformatf("ID read cut by a core reset: PSLVERR with PRDATA %08h", rdata));
+      else if (slverr === 1'b0 && rdata !== ID_VALUE) fail($sformatf("ID read cut by a core reset: OKAY with PRDATA %08h", rdata));
+      else if (slverr === 1'b1 && answered) fail("ID read cut by a later core reset ended with PSLVERR after an earlier one ended OKAY");
+      if (completed && slverr === 1'b0) answered = 1;
+      wait_reset_end();
+    end
   endtask
 
   // The front end may still see core ready low just after its own reset, so PSLVERR is allowed
@@ -2425,6 +2595,7 @@ module transit_engine_tb;
     fall_cycle = 0;
     rise_cycle = 1 << 30;
     ready_seen = 0;
+    ready_cycle = 0;
     ready_late_reported = 0;
     first_result_reported = 1;
     hold_new = 0;

@@ -32,6 +32,8 @@ module apb_frontend (
   logic   reset_sync_n;
   logic   ack_sync;
   logic   core_ready_sync;
+  logic [32:0] response_seen;
+  logic [32:0] response_before;
 
   // Synchronize the reset and the core signals
   sync_2ff #(.WIDTH(1)) u_reset_sync (
@@ -111,6 +113,18 @@ module apb_frontend (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Check that the response holds behind the acknowledge
+  // The response word crosses unsynchronized, so it must not change from before response_ack rises
+  // until the front end has captured it, a core reset included. The first acknowledge flop can
+  // catch response_ack two edges before ack_sync is high, hence two edges of history.
+  always @(posedge pclk) begin
+    response_seen <= {response_error, response_data};
+    response_before <= response_seen;
+    if (reset_sync_n && ack_sync) begin
+      assert ((response_seen == {response_error, response_data}) && (response_before == response_seen));
     end
   end
 

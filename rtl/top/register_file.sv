@@ -142,21 +142,26 @@ module register_file
   end
 
   // Run the access
-  // After a core reset a request that is already high is ignored until it falls, because the
-  // front end has ended that access with PSLVERR.
+  // The register file takes a request only once it has seen the request line low while the core
+  // is ready. The front end raises its request on a copy of core_ready that is two to three pclk
+  // edges old, so a request can arrive during a core reset or the initialization pass; it is
+  // never armed, and the front end ends that access with PSLVERR once its copy falls.
+  // A core reset clears the acknowledge but leaves the response word and its error bit as they
+  // are: the front end may be capturing them behind its synchronized acknowledge, so they change
+  // only in EXECUTE, which runs before the acknowledge rises.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       state <= IDLE;
       request_armed <= 1'b0;
       response_ack <= 1'b0;
-      response_error <= 1'b1;
-      response_data <= '0;
       publish <= 1'b0;
       bucket_valid <= 1'b0;
     end else begin
       publish <= 1'b0;
       bucket_valid <= 1'b0;
-      if (~request_sync) begin
+      if (~core_ready) begin
+        request_armed <= 1'b0;
+      end else if (~request_sync) begin
         request_armed <= 1'b1;
       end
       case (state)
