@@ -104,17 +104,18 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 100}
 # count from the built tree.
 export PRE_CTS_TCL = $(ENGINE_FLOW)/pre_cts.tcl
 # A row gate whose farthest flop lies more than this many um away moves to the centre of its row's
-# flops before the tree is built (pre_cts.tcl); 0, none, in top route 8, which this flow rebuilds.
-export ENGINE_ROW_GATE_CENTRE ?= 0
+# flops before the tree is built (pre_cts.tcl; 0 for none). At 45 um the slowest gates of top
+# reroute 3 move before the tree rather than after routing (top trial 6).
+export ENGINE_ROW_GATE_CENTRE ?= 45
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -clk_nets {clk pclk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_FLOW)/post_cts.tcl
 # A repair of the nets with a pin over this slew (ps) after the chains are ordered, to that slew
-# (post_cts.tcl). Off (0) in top route 8, which this flow rebuilds; judged at global route by top
-# slew trials 2 (320) and 3 (256).
-export ENGINE_CTS_SLEW_REPAIR ?= 0
+# (post_cts.tcl; 0 for off). 256 ps leaves a fifth of the limit for the routed wire (top slew
+# trial 3), and covers the scan-enable nets that the row-gate moves lengthen.
+export ENGINE_CTS_SLEW_REPAIR ?= 256
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
@@ -125,10 +126,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_global_route.tcl
 # 512 ps of wire at SS) while M7 carried 4% of its capacity. Resistance-aware assignment and a
 # tenth of the nets routed first by slack move the long, critical nets to the upper layers.
 export ENABLE_RESISTANCE_AWARE = 1
-# The global router's extra iterations against overflow: 30 in top route 8, which this flow
-# rebuilds. Every global route of the top since top route 6 needed 28 to 30 of them, and top trials
-# 6 and 7 ended at 2 and 5 overflow with the count still falling (congestion-25.rpt to -30.rpt).
-export ENGINE_GRT_ITERATIONS ?= 30
+# The global router's extra iterations against overflow. Every global route of the top since top
+# route 6 needed 28 to 30 of them, and top trials 6 and 7 ended at 2 and 5 overflow at 30 with the
+# count still falling, so 60 are allowed (top trial 8 routed with no overflow).
+export ENGINE_GRT_ITERATIONS ?= 60
 export GLOBAL_ROUTE_ARGS = -congestion_iterations $(ENGINE_GRT_ITERATIONS) -congestion_report_iter_step 5 -critical_nets_percentage 10 -verbose
 # The flow's own repair after global routing is skipped: it repairs setup, which the top meets at
 # global route, and its incremental update once stopped on the clock nets' non-default rules

@@ -52,13 +52,15 @@ export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_global_place.tcl
 # The cell that drives every output pin (output_drivers.tcl); empty for the flow's own port buffers
-# (BUFx2), as in slice route 4, which this flow rebuilds.
-export SLICE_OUTPUT_DRIVER ?=
+# (BUFx2, slice route 4). BUFx6f keeps the top's routes from the slice pins within the slew limit
+# (slice drive trials 1 and 2).
+export SLICE_OUTPUT_DRIVER ?= BUFx6f_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_place.tcl
 # Extraction put the scan enable tree 5% over the 320 ps slew limit, so every repair_design
-# leaves 15% spare. With BUFx6f output drivers (slice drive trial 1) the routed placement buffers
-# of three high-fanout nets came out up to 14 ps over at 15%; slice drive trial 2 takes 25%.
-export SLEW_MARGIN ?= 15
+# leaves spare. With BUFx6f output drivers (slice drive trial 1) the routed placement buffers
+# of three high-fanout nets came out up to 14 ps over at 15%, so the margin is 25% (slice drive
+# trial 2).
+export SLEW_MARGIN ?= 25
 
 # Clock tree
 # Repair after the tree runs in post_cts.tcl, once the port budgets count from the built tree.
