@@ -24,6 +24,8 @@ check-cells:
 # Run every check on its planted fault
 # A case counts as caught only when the check exits non-zero and prints the failure that the
 # fault should cause, so that a crash or a missing file is not taken for a catch.
+# Flat timing reads a netlist and parasitics written from the slice database with ideal clocks,
+# because in CI the slice is only placed and has neither a clock tree nor a routed SPEF.
 CHECKS_FAULT_SOURCE = $(firstword $(wildcard $(CHECKS_SLICE_RESULTS)/6_final.odb $(CHECKS_SLICE_RESULTS)/5_route.odb \
 	$(CHECKS_SLICE_RESULTS)/4_cts.odb $(CHECKS_SLICE_RESULTS)/3_place.odb))
 
@@ -32,7 +34,7 @@ check-own-fails:
 	@cd $(CHECKS_ROOT); missed=0; \
 	expect_failure() { \
 		name=$$1; status=$$2; log=$$3; pattern=$$4; \
-		grep -E "^(ERROR|FAIL)" $$log | head -5; \
+		grep -E "^(ERROR|FAIL|flat-timing: FAIL)" $$log | head -5; \
 		if [ $$status -ne 0 ] && grep -q -E "$$pattern" $$log; then \
 			echo "check-own-fails: $$name failed on its fault, as it must"; \
 		else \
@@ -70,6 +72,19 @@ check-own-fails:
 		echo "check-own-fails: no slice database to plant the scan order fault in"; \
 		missed=$$((missed + 1)); \
 	fi; \
+	echo "check-own-fails: flat timing of the placed slice with a 300 ps clock"; \
+	if [ -n "$(CHECKS_FAULT_SOURCE)" ] && FAULT_SOURCE_DB=$(CHECKS_FAULT_SOURCE) \
+			FAULT_NETLIST=$(CHECKS_WORK)/flat_timing/transit_slice.v FAULT_SPEF=$(CHECKS_WORK)/flat_timing/transit_slice.spef \
+			$(CHECKS_OPENROAD) tests/cases/flat_timing_placed_slice.tcl > $(CHECKS_WORK)/fault_flat_timing_build.log 2>&1; then \
+		grep "^placed-slice: wrote" $(CHECKS_WORK)/fault_flat_timing_build.log; \
+		FLAT_REVISION=r1 FLAT_CLOCKS=ideal FLAT_WORK=$(CHECKS_WORK)/flat_timing FLAT_SLICE_NETLIST=$(CHECKS_WORK)/flat_timing/transit_slice.v \
+			FLAT_SLICE_SPEF=$(CHECKS_WORK)/flat_timing/transit_slice.spef FLAT_FUNCTIONAL_SDC=tests/cases/flat_timing_fast_clock.sdc \
+			scripts/flat_timing.sh slice > $(CHECKS_WORK)/fault_flat_timing.log 2>&1; \
+		expect_failure flat-timing $$? $(CHECKS_WORK)/fault_flat_timing.log "^flat-timing: FAIL, transit_slice func SS setup -[0-9]+\.[0-9] ps$$"; \
+	else \
+		echo "check-own-fails: no slice database to derive the flat timing fault from"; \
+		missed=$$((missed + 1)); \
+	fi; \
 	if [ $$missed -ne 0 ]; then echo "check-own-fails: FAIL, $$missed faults not caught"; exit 1; fi; \
 	echo "check-own-fails: PASS, every check failed on its fault"
 
@@ -83,7 +98,8 @@ check-saturation-fails:
 	@mkdir -p $(CHECKS_WORK)
 	@cd $(CHECKS_ROOT); missed=0; \
 	for case in saturation:saturation_no_error saturation:saturation_drained bucket_collision:remap_hold_gate \
-		scrub_insert:scrub_write_compare scrub_insert:scrub_empty_ageing; do \
+		scrub_insert:scrub_write_compare scrub_insert:scrub_empty_ageing reset_core:reset_armed_in_init \
+		reset_core:reset_response_cleared; do \
 		test_name=$${case%%:*}; patch=tests/cases/$${case#*:}.patch; \
 		if tests/run_bench.sh $$test_name $$patch > $(CHECKS_WORK)/bench_$${case#*:}.log 2>&1; then \
 			echo "check-saturation-fails: $$test_name passed on $$patch"; missed=$$((missed + 1)); \

@@ -96,22 +96,34 @@ for lib in "$kit_lib"/asap7sc7p5t_SEQ_{RVT,LVT,SLVT}_{SS,FF}_nldm_220123.lib; do
 done
 echo "flat-timing: clock-gate arc conditions removed in $work/liberty"
 
+# Propagate the clocks, or keep them ideal on a netlist from before the clock tree
+clocks=${FLAT_CLOCKS:-propagated}
+case $clocks in
+  propagated) ;;
+  ideal) echo "flat-timing: note: clocks are ideal" ;;
+  *) fail "unknown clock timing $clocks (propagated or ideal)" ;;
+esac
+
 # Run one session for each mode and corner
-status=0
 summary=()
+failures=()
 for mode in $functional shift; do
   case $mode in
     func) sdc=$root/constraints/$top.sdc ;;
     func_r2) sdc=$root/constraints/${top}_r2.sdc ;;
     shift) sdc=$root/constraints/${top}_shift.sdc ;;
   esac
+  if [ "$mode" != shift ] && [ -n "${FLAT_FUNCTIONAL_SDC:-}" ]; then
+    sdc=$FLAT_FUNCTIONAL_SDC
+    echo "flat-timing: note: $mode reads $sdc in place of the mode's own constraints"
+  fi
   test -f "$sdc" || fail "constraints $sdc do not exist"
   for corner in SS FF; do
     reports=$work/$top/$mode/$corner
     mkdir -p "$reports"
     echo "flat-timing: $top $mode at $corner, log in $reports/sta.log"
     set +e
-    FLAT_TOP=$top FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$reports FLAT_SDC=$sdc \
+    FLAT_TOP=$top FLAT_CLOCKS=$clocks FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$reports FLAT_SDC=$sdc \
       FLAT_NETLISTS=$netlists FLAT_SPEF=$spef FLAT_SEQ_LIB=$work/liberty \
       timeout 1800 sta -no_splash -threads "$threads" -exit "$root/scripts/flat_timing.tcl" 2>&1 |
       tee "$reports/sta.log" | grep --line-buffered -E "^flat-timing:|^  "
@@ -128,18 +140,40 @@ for mode in $functional shift; do
     if [ $session -ne 0 ] || [ -z "$line" ] || grep -q -E "^Error" "$reports/sta.log"; then
       grep -E "^Error" "$reports/sta.log" | head -10 || true
       echo "flat-timing: FAIL, session $mode $corner (exit status $session)"
-      status=1
+      failures+=("session $top $mode $corner (exit status $session)")
       summary+=("flat-timing: $top $mode $corner: FAIL")
-    else
-      summary+=("$line")
+      continue
     fi
+    summary+=("$line")
+
+    # Judge the slack of the summary line
+    # A side with no timed path reads "none" and fails here as an unparsed line.
+    pattern="^flat-timing: $top $mode $corner: setup (-?[0-9]+\.[0-9]) ps \(TNS -?[0-9]+\.[0-9] ps\), hold (-?[0-9]+\.[0-9]) ps \(TNS -?[0-9]+\.[0-9] ps\)"
+    if [ "$(wc -l <<< "$line")" -ne 1 ] || [[ ! $line =~ $pattern ]]; then
+      echo "flat-timing: FAIL, $top $mode $corner summary line not parsed: $line"
+      failures+=("$top $mode $corner summary line not parsed")
+      continue
+    fi
+    setup=${BASH_REMATCH[1]}
+    hold=${BASH_REMATCH[2]}
+    for side in setup hold; do
+      slack=${!side}
+      if [[ $slack == -* ]]; then
+        echo "flat-timing: FAIL, $top $mode $corner $side $slack ps"
+        failures+=("$top $mode $corner $side $slack ps")
+      fi
+    done
   done
 done
 
 echo "flat-timing: summary"
 printf '%s\n' "${summary[@]}"
-if [ $status -ne 0 ]; then
-  echo "flat-timing: FAIL"
+if [ ${#failures[@]} -ne 0 ]; then
+  printf 'flat-timing: FAIL, %s\n' "${failures[@]}"
   exit 1
 fi
-echo "flat-timing: done, slack is reported and not judged"
+if [ "$clocks" = ideal ]; then
+  echo "flat-timing: PASS, every mode and corner of $top ($revision) met setup and hold with ideal clocks"
+  exit 0
+fi
+echo "flat-timing: PASS, every mode and corner of $top ($revision) met setup and hold"

@@ -8,7 +8,11 @@ set kit_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $reports
 set started [clock seconds]
 
+# Give an infinite slack, which means that no path was timed, as none
 proc ps {seconds} {
+  if {abs($seconds) >= 1e29} {
+    return none
+  }
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
@@ -46,13 +50,16 @@ progress "parasitics read"
 
 # Read the mode's constraints
 # The port budgets take the clock tree's mean arrival, so the tree counts as built before the SDC.
-set ::clock_tree_built 1
+# A netlist from before the clock tree is timed with ideal clocks instead (FLAT_CLOCKS=ideal),
+# because its clock net is one unbuffered net with a slew of several nanoseconds.
+set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+set ::clock_tree_built $propagated
 if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
   puts "flat-timing: FAIL, $::env(FLAT_SDC) cannot be read: $message"
   exit 1
 }
 foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
+  if {$propagated && ![$clock is_virtual]} {
     set_propagated_clock $clock
   }
 }
