@@ -34,6 +34,7 @@ module apb_frontend (
   logic   core_ready_sync;
   logic [32:0] response_seen;
   logic [32:0] response_before;
+  logic [1:0]  history_valid;
 
   // Synchronize the reset and the core signals
   sync_2ff #(.WIDTH(1)) u_reset_sync (
@@ -119,11 +120,13 @@ module apb_frontend (
   // Check that the response holds behind the acknowledge
   // The response word crosses unsynchronized, so it must not change from before response_ack rises
   // until the front end has captured it, a core reset included. The first acknowledge flop can
-  // catch response_ack two edges before ack_sync is high, hence two edges of history.
+  // catch response_ack two edges before ack_sync is high, hence two edges of history. Every flop
+  // may start unknown, so the history counts from the release of presetn itself.
   always @(posedge pclk) begin
     response_seen <= {response_error, response_data};
     response_before <= response_seen;
-    if (reset_sync_n && ack_sync) begin
+    history_valid <= presetn ? {history_valid[0], 1'b1} : 2'b00;
+    if (presetn && (history_valid == 2'b11) && reset_sync_n && ack_sync) begin
       assert ((response_seen == {response_error, response_data}) && (response_before == response_seen));
     end
   end
