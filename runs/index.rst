@@ -37,6 +37,8 @@ row (top trial 4 stopped on 33 overflow, top trial 6 on 2); their second top row
 8's global route after its hold repair (top trial 7 stopped on 5 overflow). Top revision 2 run 3
 gives its edit session's result-port slack on the changed nets' global routes, its incremental
 route's overflow and the router's count at its 15th iteration, where it was stopped unfinished.
+Slice route 5 gives its ``signoff run`` in both revisions (its second row is its revision 2 ECO in
+mode ``func_r2``).
 
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
 Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
@@ -75,4 +77,6 @@ engine_r2_3           top      a6488f3        ECO, rev. 2 +15.1    --        +17
 drive_trials          slice    006ba65        GDS, ECO    +3.06    0         +7.6      0          0      3,651
 drive_trials          top      006ba65        GRT trials  +0.51    0         +5.69     0 (33, 2)  --     --
 drive_trials          top      a6488f3        GRT trials  +3.59    0         +9.68     0 (5 in 7) --     --
+slice_route_5         slice    72c635a        GDS, ECO    +3.06    0         +7.6      0          0      3,651
+slice_route_5         slice    72c635a        ECO, rev. 2 +2.87    0         +7.6      0          0      3,651
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

@@ -31,29 +31,29 @@ transit_engine_r2,timed_endpoints,23536
 transit_engine_r2,wire_length_um,887016
 transit_slice,bench_cycles,36349
 transit_slice,bench_lookups_per_cycle,1
-transit_slice,cell_area_um2,3629.92
+transit_slice,cell_area_um2,3651.42
 transit_slice,core_area_um2,9859.3
 transit_slice,die_area_um2,10312.1
 transit_slice,excepted_endpoints,0
 transit_slice,exceptions,2
-transit_slice,hold_slack_ns,0.007901
+transit_slice,hold_slack_ns,0.007619
 transit_slice,period_ns,1
-transit_slice,power_mw,60.41
-transit_slice,setup_slack_ns,0.004178
+transit_slice,power_mw,60.4303
+transit_slice,setup_slack_ns,0.003057
 transit_slice,synth_cells,20238
 transit_slice,timed_endpoints,16714
-transit_slice,wire_length_um,230161
+transit_slice,wire_length_um,231805
 transit_slice_r2,bench_cycles,36349
 transit_slice_r2,bench_lookups_per_cycle,1
-transit_slice_r2,cell_area_um2,3629.92
+transit_slice_r2,cell_area_um2,3651.42
 transit_slice_r2,core_area_um2,9859.3
 transit_slice_r2,die_area_um2,10312.1
 transit_slice_r2,excepted_endpoints,0
 transit_slice_r2,exceptions,2
-transit_slice_r2,hold_slack_ns,0.007901
+transit_slice_r2,hold_slack_ns,0.007619
 transit_slice_r2,period_ns,1
-transit_slice_r2,power_mw,60.4332
-transit_slice_r2,setup_slack_ns,0.002884
+transit_slice_r2,power_mw,60.4544
+transit_slice_r2,setup_slack_ns,0.002872
 transit_slice_r2,synth_cells,20238
 transit_slice_r2,timed_endpoints,16714
-transit_slice_r2,wire_length_um,230161
+transit_slice_r2,wire_length_um,231805
