@@ -66,9 +66,11 @@ export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/post_floorplan.tcl
 export ENGINE_BAND_UTILIZATION = 0.56
 export ENGINE_BAND_GROWTH = 1.10
 # After the clock tree the shadow's box overflowed globally (95% full, 37,000 of 94,000 overflow
-# gcells in it), so it is sized at 45%, and the counters at 64% keep the band near its target.
+# gcells in it), so it is sized at 45%. The counters' box at 64% overflowed along one column of
+# gcells that holds a pair of M5 straps with their via stacks (x 357.4 um, top route 9), so it is
+# sized at 58%.
 export ENGINE_SHADOW_UTILIZATION = 0.45
-export ENGINE_COUNTER_UTILIZATION = 0.64
+export ENGINE_COUNTER_UTILIZATION ?= 0.58
 # The register file sits in the core group, not beside the APB front end, because its bucket write and
 # counter read paths run between the version control, the shadow and the counters within one cycle.
 export ENGINE_SHADOW_INSTANCES = u_bucket_shadow/*

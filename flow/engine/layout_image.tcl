@@ -18,7 +18,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Write a pixel for every 0.2 um, since the renderer skips cells smaller than a pixel
-save_image -resolution 0.2 $::env(IMAGE_PNG)
+# IMAGE_AREA (x0 y0 x1 y1 in um) draws a part of the die only.
+if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+  save_image -resolution 0.2 -area $::env(IMAGE_AREA) $::env(IMAGE_PNG)
+} else {
+  save_image -resolution 0.2 $::env(IMAGE_PNG)
+}
 if {![file exists $::env(IMAGE_PNG)]} {
   utl::error FLW 960 "no picture written to $::env(IMAGE_PNG)"
 }
