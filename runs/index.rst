@@ -38,7 +38,8 @@ row (top trial 4 stopped on 33 overflow, top trial 6 on 2); their second top row
 gives its edit session's result-port slack on the changed nets' global routes, its incremental
 route's overflow and the router's count at its 15th iteration, where it was stopped unfinished.
 Slice route 5 gives its ``signoff run`` in both revisions (its second row is its revision 2 ECO in
-mode ``func_r2``).
+mode ``func_r2``). Top routes 9 and 10 give the slack after their clock trees, since their
+global routes stopped on overflow.
 
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
 Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
@@ -79,4 +80,6 @@ drive_trials          top      006ba65        GRT trials  +0.51    0         +5.
 drive_trials          top      a6488f3        GRT trials  +3.59    0         +9.68     0 (5 in 7) --     --
 slice_route_5         slice    72c635a        GDS, ECO    +3.06    0         +7.6      0          0      3,651
 slice_route_5         slice    72c635a        ECO, rev. 2 +2.87    0         +7.6      0          0      3,651
+engine_route_9        top      665daef        GRT         +0.07    --        +6.03     24         --     --
+engine_route_10       top      710d7cc        GRT         +0.42    --        +10.86    2          --     --
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
