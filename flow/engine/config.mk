@@ -132,6 +132,8 @@ export ENABLE_RESISTANCE_AWARE = 1
 # route 6 needed 28 to 30 of them, and top trials 6 and 7 ended at 2 and 5 overflow at 30 with the
 # count still falling, so 60 are allowed (top trial 8 routed with no overflow).
 export ENGINE_GRT_ITERATIONS ?= 60
+# M4 and M6 are derated by 10% in place of the platform's 25% for every global route of the top
+# (flow/engine/grt_layers.tcl, where ENGINE_GRT_M4_M6_ADJUSTMENT overrides it; top route 11).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations $(ENGINE_GRT_ITERATIONS) -congestion_report_iter_step 5 -critical_nets_percentage 10 -verbose
 # The flow's own repair after global routing is skipped: it repairs setup, which the top meets at
 # global route, and its incremental update once stopped on the clock nets' non-default rules

@@ -81,6 +81,30 @@ if {$::engine_channel_mode in {both channels}} {
   }
 }
 
+# Horizontal capacity of M4 and M6
+# Under u_slice4 the strip's horizontal layers had 0 to 6 free tracks a gcell left after top route
+# 10's global route, against 16 to 23 east of x 430 um: the counters' box and the east slices' buses
+# that cross it share them, and the route ended after 60 extra iterations (1 h 29 min) with two
+# nets jogged across a slice, where the top has no horizontal track. M4 and M6 hold no cell pins,
+# and the grid's straps and via stacks on them are obstructions that the router counts apart from
+# this derate, so the two layers are derated by 10% in place of the platform's 25%; the same tree
+# then routed with no overflow in 3 minutes (top route 11). Over the slices both layers are blocked
+# anyway, so the change acts in the strip, the channels and the band between the rows. The flow's,
+# the ECOs' and revision 2's global routes all source this file, so they share the setting.
+# ENGINE_GRT_M4_M6_ADJUSTMENT overrides it; set empty, the platform's derate stays.
+set m4_m6_adjustment 0.10
+if {[info exists ::env(ENGINE_GRT_M4_M6_ADJUSTMENT)]} {
+  set m4_m6_adjustment $::env(ENGINE_GRT_M4_M6_ADJUSTMENT)
+}
+if {$m4_m6_adjustment ne ""} {
+  if {![string is double -strict $m4_m6_adjustment] || $m4_m6_adjustment < 0 || $m4_m6_adjustment >= 1} {
+    utl::error FLW 935 "ENGINE_GRT_M4_M6_ADJUSTMENT is $m4_m6_adjustment, not a number from 0 to below 1"
+  }
+  set_global_routing_layer_adjustment M4 $m4_m6_adjustment
+  set_global_routing_layer_adjustment M6 $m4_m6_adjustment
+  puts "Global route: M4 and M6 derated by $m4_m6_adjustment"
+}
+
 # Set the layer range back to M7
 # A guide on M8 would be an error, since detailed routing and sign-off stop at M7. An incremental
 # route gives a net whose port is on M7 a one-gcell guide on M8 over the port, as its pin access

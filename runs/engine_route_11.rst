@@ -1,0 +1,84 @@
+Top route 11
+============
+
+Level ``transit_engine``, the RTL with the register file's reset changes (commit bda10db), on top
+route 10's clock tree (the counters' box at 58%), with M4 and M6 derated by 10% in place of the
+platform's 25% for global routing (``ENGINE_GRT_M4_M6_ADJUSTMENT=0.10``, now the default of
+flow/engine/grt_layers.tcl, which every global route of the top sources).
+12 threads.
+
+Why top route 10 overflowed
+---------------------------
+
+``scripts/grt_free_tracks.py`` reads the global router's grid that top route 10 left in its
+``5_1_grt-failed.odb`` (capacity less usage a gcell, blockages and derates counted as usage)::
+
+    column (south slice)        | strip, horizontal            | strip, vertical              | band, horizontal             | over the slice, M7
+    u_slice0 x    6.0 to  142.0 |   13.4 free,  26.4% at 6 or less |   20.5 free,  13.8% at 6 or less |   23.3 free,   0.0% at 6 or less |    3.1 free,  83.6% at 6 or less
+    u_slice2 x  153.8 to  289.7 |   15.0 free,   2.6% at 6 or less |   25.5 free,   0.0% at 6 or less |   23.4 free,   0.0% at 6 or less |    3.0 free,  84.4% at 6 or less
+    u_slice4 x  301.5 to  437.5 |    5.8 free,  75.0% at 6 or less |   15.8 free,   6.4% at 6 or less |   22.8 free,   0.0% at 6 or less |    3.0 free,  84.0% at 6 or less
+    u_slice6 x  449.3 to  585.2 |   19.4 free,   1.2% at 6 or less |   26.1 free,   0.0% at 6 or less |   23.5 free,   0.0% at 6 or less |    3.0 free,  84.4% at 6 or less
+
+The strip under ``u_slice4`` is the one place short of horizontal tracks: 5.8 free a gcell on
+M2, M4 and M6 together, three quarters of its gcells at 6 or less, and 0 to 6 across the counters'
+box (x 309 to 435.5 um), against 16 to 23 east of x 430 um. The counters' box sits there, and the
+request, broadcast and result buses of the four east slices cross it from the core band. The band
+between the rows and the M7 columns over the slices had room: at the two overflowing gcells (x
+420.1 um, y 102.6 to 103.7 um) the M7 columns on either side had 8 of 9 tracks free from y 103 um
+to the slice's north edge.
+
+The two nets show how the shortage ends over a slice. ``net2095`` runs from the long-wire buffer
+``wire2096`` (BUFx6f at x 386.8 um, y 33.3 um, inside the counters' box) to ``u_slice5``'s
+``bcast_bucket_index[7]`` at x 386.6 um. Its straight column is taken by the slice grid's M7 strap
+at x 386.3 to 386.9 um, and the box around the buffer has no free horizontal track, so the router
+took it south to y 3.4 um, east on M6 to x 420.7 um, up M7 over ``u_slice4``, across one gcell to
+x 420.1 um and on to the band, and west on M2 to the pin. ``event_version[31]`` crossed it the
+other way in the same gcell. The one-gcell jog costs one overflow on a gcell without horizontal
+capacity, and every other way out of the box cost at least as much in the router's negotiation,
+so 60 extra iterations moved the jogs between slices (``u_slice6`` at x 568.3 um earlier) without
+removing them.
+
+The fix
+-------
+
+M4 and M6 carry no cell pins; the grid's straps and via stacks on them are obstructions that the
+router counts apart from its derate. The flow now derates the two layers by 10%
+(flow/engine/grt_layers.tcl), which gives about 2 more tracks a gcell in the strip. Over the
+slices both layers are blocked anyway, so the change acts in the strip, the channels and the band
+between the rows. M2, which holds the cells' pin access, keeps the platform's 25%.
+
+Global route
+------------
+
+``make engine-grt-trial ENGINE_VARIANT=c58 ENGINE_GRT_TRIAL_VARIANT=c58_h10
+ENGINE_GRT_TRIAL_REPAIR=hold ENGINE_GRT_M4_M6_ADJUSTMENT=0.10`` on top route 10's tree (the trial
+runs the flow's own global-route step; hold is the flow's repair), then copied with its tree and
+earlier stages into variant ``base``, which the flow's defaults now build::
+
+    Global route: M4 and M6 derated by 0.10
+    Layer    Resource    Demand    Usage (%)    Max H / Max V / Total Overflow
+    M2       1153128     270834    23.49%       0 / 0 / 0
+    M4       1195961     254768    21.30%       0 / 0 / 0
+    M6        838482     144721    17.26%       0 / 0 / 0
+    M7       3265932     188171     5.76%       0 / 0 / 0
+    Total    8592602    1167412    13.59%       0 / 0 / 0
+    Total wirelength: 755547 um
+    worst slack max -0.25            (global-route parasitics, ps)
+    worst slack min 10.15
+    Repair on global routes: 151 pins over their slew limit on 132 nets
+
+The route took 3 minutes (the whole step 8), against 1 hour 29 minutes and 2 overflow for the same
+tree with the platform's derate; its demand is 8.8% under top route 10's and its wire 5.3% under
+top route 8's (798,184 um). The strip under ``u_slice4`` now has 7.9 free tracks a gcell, half of
+its gcells at 6 or less. 132 nets miss their slew limit on global-route parasitics (top trial 8:
+360 pins); the worst are scan-enable leaves of the bucket shadow (354 ps against 320) and
+long-wire buffers into the north slices' 80 ps inputs (202 ps).
+
+The risk that this record leaves open: the counters' box now carries about as much M4 and M6 wire
+as before in tracks that the detailed router has to find, and top routes 5, 7 and 8 left their
+last markers in the strip's centre band.
+
+Pictures
+--------
+
+The placement is top route 10's (runs/images/engine_route_10.png).

@@ -24,23 +24,29 @@ The RTL at this commit carries the register file's reset changes of commit bda10
 file arms for an APB request only while the core is ready, and a core reset clears its
 acknowledge but keeps its response word, so that a write cut by a short core reset is never
 performed in the initialization pass and the response holds while the front end captures it.
-The flow's defaults are those of slice drive trial 2 and top trial 8 (commit 72c635a). The
-flow at this commit builds slice route 5 and, at the top, top route 10:
+The flow's defaults are those of slice drive trial 2 and top trial 8 (commit 72c635a), with the
+counters' box at 58% and M4 and M6 derated by 10% for the top's global route. The flow at this
+commit builds slice route 5 and, at the top, top route 11:
 
 - Slice route 5 (the slice's RTL is unchanged) was rebuilt from an empty build folder and its
   whole `signoff run` ends in SIGNOFF PASS in both revisions (runs/slice_route_5.rst).
 - Top routes 9 and 10, the first tops of the present RTL, were taken to global route and stopped
   there on overflow (runs/engine_route_9.rst). Top route 9 overflowed along one gcell column of
   the counters' box, which is now sized at 58% (`ENGINE_COUNTER_UTILIZATION`); top route 10 then
-  ended with 2 overflow, two nets that jog on M6 over `u_slice4`. Neither has a detailed route,
-  so there is no top database of the present RTL.
+  ended with 2 overflow, two nets that jog on M6 over `u_slice4`, where the strip's horizontal
+  layers under that slice had 0 to 6 free tracks a gcell.
+- Top route 11 (runs/engine_route_11.rst), top route 10's tree with M4 and M6 derated by 10% in
+  place of the platform's 25%, routes globally with no overflow in 3 minutes (setup -0.25 ps and
+  hold +10.15 ps on global-route parasitics). Its detailed route has not finished at this
+  commit, so there is still no routed top database of the present RTL.
 - Top reroute 3, the last top with a whole `signoff run` (SIGNOFF OPEN on electrical, routing
   and drc), was built from the RTL before the reset changes (flow and ECO scripts of commit
   a6488f3). The machine that held its database has been replaced, so it is not rebuilt here and
   its figures stand in its own record. `signoff/pending` gives its misses.
 
 Figures below are from the runs named: slice route 5 (commit 72c635a, its `signoff run` at
-commit 665daef), top routes 9 and 10 (commits 665daef and 710d7cc), top reroute 3 (commit a6488f3 for its ECO scripts,
+commit 665daef), top routes 9 and 10 (commits 665daef and 710d7cc), top route 11 (the commit that
+adds its record), top reroute 3 (commit a6488f3 for its ECO scripts,
 its `signoff run` and own checks at the commit that adds its record), top trials 7 and 8 and top
 revision 2 run 3 (commit a6488f3), top reroute 2 (commit 006ba65), slice drive trials 1 and 2 and
 top trials 4 to 6 (commit 006ba65 and the flow changes of the commit that records them), top
@@ -72,10 +78,9 @@ Closed:
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
-- The top of the present RTL: top route 10's global route ends with 2 overflow on M6 over
-  `u_slice4` (`net2095` and `event_version[31]` jog across one gcell each at x 420.1 um), so the
-  top has no routed database, sign-off, equivalence to the changed RTL, own checks or flat timing
-  of the present RTL. `make signoff` still runs the routed ECO stages of top reroute 3 (commit
+- The top of the present RTL: top route 11 is routed globally, not yet in detail, so the top
+  has no routed database, sign-off, equivalence to the changed RTL, own checks or flat timing of
+  the present RTL. `make signoff` still runs the routed ECO stages of top reroute 3 (commit
   a6488f3) after the top's detailed route; whether the new layout needs them is not known.
 - On top reroute 3: slew over 0.32 ns on 646 pins at SS (the north-slice inputs, the top's own
   nets, the slices' BUFx2 output drivers, which slice route 5 replaces with BUFx6f, and 50
@@ -105,8 +110,7 @@ Known weaknesses of the bench:
 - The first access after an APB reset may end with PSLVERR in the bench (`check_first_access`),
   though the specification says that it is served.
 
-Next: find why top route 10's two nets jog over `u_slice4` and route it globally without overflow,
-then its detailed route (about three and a half hours), its swap ECO and, where markers remain,
+Next: top route 11's detailed route (about three and a half hours), its swap ECO and, where markers remain,
 the routed ECO stage; then its whole `signoff run`, the own checks, flat timing, the revision 2 ECO
 on its database and `make handoff`. A rebuild from an empty build folder takes longer than one
 working session (slice 80 minutes, the top to global route about two hours), so the next top run
@@ -200,9 +204,10 @@ hand-off views), `make signoff-r2` (revision 2 ECOs of both levels and their sig
 `make engine-eco-route` (routed ECO of the top; `make signoff` runs it without repair), `make engine-grt-trial` (global route
 with the repair steps of `ENGINE_GRT_TRIAL_REPAIR` on a copy of the tree), `make engine-grt-channel-trial` (global route with the channels'
 vertical capacity taken down, on a copy of the tree), `make slice-eco-r2`, `make engine-eco-r2`, `make check-eco-r2`,
-`make flat-timing FLAT_REVISION=r2`, `make handoff` and `make handoff-LEVEL_rN`. Flow switches, at their defaults the values of slice route 5 and top route 10:
+`make flat-timing FLAT_REVISION=r2`, `make handoff` and `make handoff-LEVEL_rN`. Flow switches, at their defaults the values of slice route 5 and top route 11:
 `SLICE_OUTPUT_DRIVER` and `SLEW_MARGIN` (slice), `ENGINE_CTS_SLEW_REPAIR`,
-`ENGINE_ROW_GATE_CENTRE`, `ENGINE_GRT_ITERATIONS` and `ENGINE_COUNTER_UTILIZATION` (top); slice
+`ENGINE_ROW_GATE_CENTRE`, `ENGINE_GRT_ITERATIONS`, `ENGINE_COUNTER_UTILIZATION` and
+`ENGINE_GRT_M4_M6_ADJUSTMENT` (top); slice
 views can be written to a folder of their own with `SLICE_VIEWS`, which the top's flow reads too.
 
 ## Layout of the repository
