@@ -78,7 +78,52 @@ The risk that this record leaves open: the counters' box now carries about as mu
 as before in tracks that the detailed router has to find, and top routes 5, 7 and 8 left their
 last markers in the strip's centre band.
 
+Detailed route
+--------------
+
+``make engine-finish`` (variant ``base``, 12 threads). Markers after the first pass and each
+iteration (``5_2_route.log``), against top route 8::
+
+    top route 11: 33594 16584 17653 7575 5314 4026 3407 2922 2243 1804 953 755 667 477 347 303 304 304 197 118 76
+    top route 8:  34440 13645 12858 3486 2152 1466 1138 1029 907 694 471 308 181 113 112 103 103 173 78 68 23
+
+The first pass took 54 minutes and iteration 1 56, iterations 2 to 9 7 to 11 minutes each, and
+iterations 10 to 15 11 to 15. Top route 11 runs about two iterations behind top route 8 from the
+third on. At iteration 15 its 303 markers lie in two places: 192 in the bucket shadow (x 20 to 60
+um, y 10 to 40 um) and 106 in the counters' box (x 380 to 400 um, y 20 to 40 um); 129 are M2 and
+M3 end-of-line keep-outs, 62 shorts, 41 spacing, 33 end-of-line spacing and 24 cut spacing. Both
+are the strip's densest logic, and the bucket shadow, which had no shortage of horizontal tracks,
+now also takes the 10% derate on M4 and M6, which lets the global router pack more wire into it
+(top route 8 left 4 markers there).
+
+After iteration 20, 76 markers are left (``5_route_drc.rpt``): 53 in the bucket shadow (x 20 to
+40 um, y 10 to 30 um) and 23 in the counters' box (x 380 to 400 um, y 20 to 40 um); 28 end-of-line
+keep-outs, 14 spacing, 11 shorts, 9 end-of-line spacing, 8 rechecks. The routed database
+(``5_2_route.odb``, ``5_3_fillcell.odb``) was written; the final report, the GDS, the swap ECO,
+the routed ECO on the 76 markers and sign-off did not run, because the working session ended.
+
+Top trial p1 (a global-route trial on the same flow)
+----------------------------------------------------
+
+Both places are the strip's densest boxes, and the strip east of each has free rows (pictures).
+``make engine-grt ENGINE_VARIANT=p1 ENGINE_COUNTER_UTILIZATION=0.50 ENGINE_SHADOW_UTILIZATION=0.40``
+(from synthesis) widens the counters' box to x 309.04 to 455.71 um and the shadow's to x 2.97 to
+71.71 um::
+
+    worst slack max 0.03             (after the clock tree, ps)
+    worst slack min -7.52
+    Total    8592751    1173264    13.65%    0 / 0 / 0
+    worst slack max 9.84             (global-route parasitics, after the hold repair, ps)
+    worst slack min 5.47
+    Repair on global routes: 74 pins over their slew limit on 74 nets
+
+No overflow, setup +9.84 ps and hold +5.47 ps on global-route parasitics, and half of top route
+11's slew misses (74 pins, 151). It has no detailed route.
+
 Pictures
 --------
 
-The placement is top route 10's (runs/images/engine_route_10.png).
+The placement is top route 10's (runs/images/engine_route_10.png). runs/images/engine_route_11_shadow.png
+(x 0 to 70 um) and runs/images/engine_route_11_counters.png (x 300 to 460 um) draw the strip's
+placement under the two places where the markers stay (cells grey, free rows black): the counters'
+box ends at x 435.5 um, and the strip east of it is empty.

@@ -40,7 +40,7 @@ route's overflow and the router's count at its 15th iteration, where it was stop
 Slice route 5 gives its ``signoff run`` in both revisions (its second row is its revision 2 ECO in
 mode ``func_r2``). Top routes 9 and 10 give the slack after their clock trees, since their
 global routes stopped on overflow. Top route 11 gives its global route's estimate after the hold
-repair.
+repair and the router's markers after its 20th iteration (no final report).
 
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
 Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
@@ -83,5 +83,5 @@ slice_route_5         slice    72c635a        GDS, ECO    +3.06    0         +7.
 slice_route_5         slice    72c635a        ECO, rev. 2 +2.87    0         +7.6      0          0      3,651
 engine_route_9        top      665daef        GRT         +0.07    --        +6.03     24         --     --
 engine_route_10       top      710d7cc        GRT         +0.42    --        +10.86    2          --     --
-engine_route_11       top      (this record)  GRT         -0.25    -0.38     +10.15    0          --     --
+engine_route_11       top      4a175d1        GRT; DRT    -0.25    -0.38     +10.15    0          76     --
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

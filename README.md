@@ -37,16 +37,18 @@ commit builds slice route 5 and, at the top, top route 11:
   layers under that slice had 0 to 6 free tracks a gcell.
 - Top route 11 (runs/engine_route_11.rst), top route 10's tree with M4 and M6 derated by 10% in
   place of the platform's 25%, routes globally with no overflow in 3 minutes (setup -0.25 ps and
-  hold +10.15 ps on global-route parasitics). Its detailed route has not finished at this
-  commit, so there is still no routed top database of the present RTL.
+  hold +10.15 ps on global-route parasitics). Its detailed route ran its 20 iterations in
+  5 h 8 min and left 76 markers, 53 in the bucket shadow and 23 in the counters' box; its final
+  report, GDS, ECO stages and sign-off have not run, so the top of the present RTL has no
+  signed-off database. Top trial p1, with both boxes widened (counters 50%, shadow 40%), routes
+  globally with no overflow, setup +9.84 ps and hold +5.47 ps on global-route parasitics.
 - Top reroute 3, the last top with a whole `signoff run` (SIGNOFF OPEN on electrical, routing
   and drc), was built from the RTL before the reset changes (flow and ECO scripts of commit
   a6488f3). The machine that held its database has been replaced, so it is not rebuilt here and
   its figures stand in its own record. `signoff/pending` gives its misses.
 
 Figures below are from the runs named: slice route 5 (commit 72c635a, its `signoff run` at
-commit 665daef), top routes 9 and 10 (commits 665daef and 710d7cc), top route 11 (the commit that
-adds its record), top reroute 3 (commit a6488f3 for its ECO scripts,
+commit 665daef), top routes 9 and 10 (commits 665daef and 710d7cc), top route 11 and top trial p1 (commit 4a175d1), top reroute 3 (commit a6488f3 for its ECO scripts,
 its `signoff run` and own checks at the commit that adds its record), top trials 7 and 8 and top
 revision 2 run 3 (commit a6488f3), top reroute 2 (commit 006ba65), slice drive trials 1 and 2 and
 top trials 4 to 6 (commit 006ba65 and the flow changes of the commit that records them), top
@@ -78,9 +80,9 @@ Closed:
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
-- The top of the present RTL: top route 11 is routed globally, not yet in detail, so the top
-  has no routed database, sign-off, equivalence to the changed RTL, own checks or flat timing of
-  the present RTL. `make signoff` still runs the routed ECO stages of top reroute 3 (commit
+- The top of the present RTL: top route 11 is routed in detail with 76 router markers left and
+  no final report, so the top has no sign-off, equivalence to the changed RTL, own checks or flat
+  timing of the present RTL. `make signoff` still runs the routed ECO stages of top reroute 3 (commit
   a6488f3) after the top's detailed route; whether the new layout needs them is not known.
 - On top reroute 3: slew over 0.32 ns on 646 pins at SS (the north-slice inputs, the top's own
   nets, the slices' BUFx2 output drivers, which slice route 5 replaces with BUFx6f, and 50
@@ -110,8 +112,9 @@ Known weaknesses of the bench:
 - The first access after an APB reset may end with PSLVERR in the bench (`check_first_access`),
   though the specification says that it is served.
 
-Next: top route 11's detailed route (about three and a half hours), its swap ECO and, where markers remain,
-the routed ECO stage; then its whole `signoff run`, the own checks, flat timing, the revision 2 ECO
+Next: either top route 11's final report, swap ECO and the routed ECO on its 76 markers, or a
+detailed route of top trial p1's wider boxes (whose global route is cleaner) made the flow's
+default; then its whole `signoff run`, the own checks, flat timing, the revision 2 ECO
 on its database and `make handoff`. A rebuild from an empty build folder takes longer than one
 working session (slice 80 minutes, the top to global route about two hours), so the next top run
 needs a build folder that is kept.
