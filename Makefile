@@ -60,10 +60,6 @@ signoff: check-release-variant
 	$(MAKE) engine-eco-route ENGINE_VARIANT=base_eco ENGINE_ROUTE_ECO_VARIANT=base_eco_drc ENGINE_ROUTE_ECO_REPAIR=0 \
 		ENGINE_ROUTE_ECO_DRC_REPORT=$(ENGINE_WORK)/reports/asap7/transit_engine/base/5_route_drc.rpt
 	$(MAKE) engine-eco ENGINE_VARIANT=base_eco_drc
-	$(MAKE) engine-eco-route ENGINE_VARIANT=base_eco_drc_eco ENGINE_ROUTE_ECO_VARIANT=base_eco_drc_eco_drc \
-		ENGINE_ROUTE_ECO_REPAIR=last ENGINE_ROUTE_ECO_HOLD_MARGIN=3 \
-		ENGINE_ROUTE_ECO_DRC_REPORT=$(ENGINE_WORK)/results/asap7/transit_engine/base_eco_drc/6_1_fill_drc.rpt
-	$(MAKE) engine-eco ENGINE_VARIANT=base_eco_drc_eco_drc
 	signoff run signoff/transit_slice.toml -j 8 --out build/signoff/transit_slice
 	signoff run signoff/transit_engine.toml -j 8 --out build/signoff/transit_engine
 	$(MAKE) -k check-reset-unknown check-latency check-saturation check-cells check-scan-shift flat-timing \

@@ -100,7 +100,8 @@ After iteration 20, 76 markers are left (``5_route_drc.rpt``): 53 in the bucket 
 40 um, y 10 to 30 um) and 23 in the counters' box (x 380 to 400 um, y 20 to 40 um); 28 end-of-line
 keep-outs, 14 spacing, 11 shorts, 9 end-of-line spacing, 8 rechecks. The routed database
 (``5_2_route.odb``, ``5_3_fillcell.odb``) was written; the final report, the GDS, the swap ECO,
-the routed ECO on the 76 markers and sign-off did not run, because the working session ended.
+the routed ECO on the 76 markers and sign-off did not run in that working session; they ran in
+the next one on the same build folder (below, after top trial p1).
 
 Top trial p1 (a global-route trial on the same flow)
 ----------------------------------------------------
@@ -127,3 +128,58 @@ The placement is top route 10's (runs/images/engine_route_10.png). runs/images/e
 (x 0 to 70 um) and runs/images/engine_route_11_counters.png (x 300 to 460 um) draw the strip's
 placement under the two places where the markers stay (cells grey, free rows black): the counters'
 box ends at x 435.5 um, and the strip east of it is empty.
+
+Final report and swap ECO
+-------------------------
+
+``make engine-finish`` (the final report and GDS on the routed database, 5 minutes), then
+``make engine-eco`` (variant ``base_eco``, 8 minutes), at commit 3c57e99. The extracted
+database misses setup by 45.6 ps at the slow corner (TNS -1,091.4 ps on 75 endpoints), all on the
+version counters' read registers (``u_version_counters/read_count[4]``) and one bucket-shadow
+row; hold is met (+7.1 ps). The swap ECO's choice::
+
+    Top swap ECO: 7 setup swaps applied, setup -4.1 ps, hold 7.1 ps
+    Top swap ECO: u_bucket_shadow/hold4955 HB4xp67_ASAP7_75t_R to HB4xp67_ASAP7_75t_L, u_bucket_shadow/read_stamp_q[2]$_DFF_P_/D -4.1 to 29.8 ps, hold through it 53.2 ps
+    Top swap ECO: 8 cells swapped (0 hold swaps), worst setup 5.2 ps at the slow corner, worst hold 7.1 ps at the fast corner
+
+A partial ``signoff run`` on ``base_eco`` (``--only
+slack,electrical,clocks,corners,parasitics,structure,sdc,constrained,exceptions -D engine=base_eco``)
+passes slack in all 30 items (setup +5.2 ps, hold +7.0 ps), structure, parasitics, corners, sdc,
+constrained and exceptions, and fails electrical: 548 pins over their slew limit at SS in both
+modes (239 at TT, 169 at FF), 333 of them scan-enable pins of the bucket shadow's row flops (worst
+474.8 ps at ``u_bucket_shadow/g_row[251].stored_differs``'s SE against 320 ps), 213 north-slice
+input pins over the views' 80 ps (request data, broadcast and scan inputs of ``u_slice1``, 3, 5
+and 7; worst 189.0 ps at ``u_slice5/scan_in[1]``) and 2 long-wire buffers of the register file.
+
+Routed ECO with the whole repair
+--------------------------------
+
+The routed ECO without repair on the 76 markers (``ENGINE_ROUTE_ECO_REPAIR=0``, variant
+``base_eco_drc``) was started and then stopped in its detailed route's second iteration (1,774
+markers after the first pass over the die, 55 minutes): it leaves every slew miss in place. The
+whole repair (``ENGINE_ROUTE_ECO_REPAIR=1``, variant ``base_eco_rep``), which also routes the
+nets of the 76 markers again, runs in its place. Its first two starts stopped in the edit session:
+
+- ``EST-0104`` (inconsistent parasitics state) in ``repair_design``, after 113 row gates were
+  sized up with the extraction loaded; the script now estimates the parasitics and reads the
+  extraction again after the sizes, as it already did after the gate moves of its ``last`` mode.
+- ``GRT-0703`` (no segment at the pin position) in the setup repair, whose first move removes
+  buffers: a removal merges two nets' global routes, and the merge found no segment at a pin of
+  a net that the slew repair had changed. The setup repair now keeps every buffer
+  (``-skip_buffer_removal``).
+
+The third start's edit session (``7_eco_route.log``)::
+
+    Top routed ECO: 53 nets named in build/transit_engine/reports/asap7/transit_engine/base/5_route_drc.rpt
+    Top routed ECO: 113 clock gates sized up
+    [INFO RSZ-0034] Found 245 slew violations.
+    [INFO RSZ-0038] Inserted 253 buffers in 245 nets.
+    [INFO RSZ-0094] Found 6 endpoints with setup violations.
+        final |       0 |      22 |        0 |      0 |     0 |    +0.0% |   -1.763 |    -4458.4 |       -1.8 |      1 | u_slice1/scan_in[3]
+    worst slack max -1.76
+    worst slack min 11.76
+    Top routed ECO: 255 cells added, 123 resized or moved, 0 removed, 897 nets to route again (0 rewired, 53 named by the router's report)
+
+The slew repair's buffers cost setup on six endpoints (-18.8 ps at ``u_slice1/scan_in[3]``, on
+the repair's estimates), which the setup repair takes back to -1.8 ps by 22 resizes; the swap ECO
+after the stage is to take the rest.

@@ -2,11 +2,11 @@ include = "signoff/transit_engine.limits.toml"
 design = "designs/transit_engine.json"
 patience = 4
 
-# The routed variant that sign-off reads: base_eco_drc_eco_drc_eco, from make engine-finish,
-# engine-eco, engine-eco-route without repair, engine-eco, engine-eco-route on the last violations
-# and engine-eco again (ENGINE_RELEASE_VARIANT); signoff run ... -D engine=NAME
+# The routed variant that sign-off reads: base_eco_drc_eco, from make engine-finish, engine-eco,
+# engine-eco-route without repair and engine-eco again (ENGINE_RELEASE_VARIANT);
+# signoff run ... -D engine=NAME
 [vars]
-engine = "base_eco_drc_eco_drc_eco"
+engine = "base_eco_drc_eco"
 
 [files]
 synth = "build/transit_engine/results/asap7/transit_engine/${engine}/1_2_yosys.v"

@@ -4,7 +4,7 @@ patience = 4
 
 # The variants that the revision 2 ECO starts from; signoff run ... -D engine=NAME -D release=NAME
 [vars]
-engine = "base_eco_drc_eco_drc_eco"
+engine = "base_eco_drc_eco"
 release = "release"
 
 [files]

@@ -204,6 +204,14 @@ if { $::env(ECO_REPAIR) eq "last" } {
   }
   puts "$label: $gates_sized clock gates sized up"
 
+  # Renew the parasitics' state after the resizes, as after the gate moves above: the repair stops
+  # on a resized instance with the extraction still loaded (EST-0104).
+  if { $gates_sized > 0 } {
+    estimate_parasitics -placement
+    read_spef -corner slow $::env(ECO_SPEF)
+    read_spef -corner fast $::env(ECO_SPEF)
+  }
+
   # Repair slew and load, with scan_en free
   # The functional constraints hold scan_en low, and the resizer leaves a net under case analysis
   # alone, so the enable reached its 5,113 scan flops unbuffered (slew over 160 ns). It is released
@@ -213,7 +221,9 @@ if { $::env(ECO_REPAIR) eq "last" } {
   set_case_analysis 0 [get_ports scan_en]
 
   # Repair setup, then hold, at the margins given
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  # No buffer is removed: a removal merges two nets' global routes, and the merge stopped on a net
+  # whose route held no segment at its pin (GRT-0703) after the slew repair's new buffers.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   puts "$label: repaired, before legalization"
   report_worst_slack -max -digits 2

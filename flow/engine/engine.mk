@@ -162,7 +162,8 @@ engine-eco:
 # router left none, passes the database on unchanged to its final report and GDS. With repair
 # it is not part of make signoff: its first full run (top routed ECO 1) repaired without the
 # don't-use list and without parasitics on its new nets, and took setup from -35.6 to -700.2 ps;
-# both are corrected in flow/engine/eco_route.tcl, and the repair has not run again.
+# both are corrected in flow/engine/eco_route.tcl. On top route 11 the repair (245 slew nets, 253
+# buffers) left its detailed route at 14,317 markers after the first pass, and it was stopped.
 ENGINE_ROUTE_ECO_VARIANT ?= $(ENGINE_VARIANT)_reco
 ENGINE_ROUTE_ECO_RESULTS := $(ENGINE_WORK)/results/asap7/transit_engine/$(ENGINE_ROUTE_ECO_VARIANT)
 ENGINE_ROUTE_ECO_LOGS := $(ENGINE_WORK)/logs/asap7/transit_engine/$(ENGINE_ROUTE_ECO_VARIANT)

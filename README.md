@@ -38,10 +38,14 @@ commit builds slice route 5 and, at the top, top route 11:
 - Top route 11 (runs/engine_route_11.rst), top route 10's tree with M4 and M6 derated by 10% in
   place of the platform's 25%, routes globally with no overflow in 3 minutes (setup -0.25 ps and
   hold +10.15 ps on global-route parasitics). Its detailed route ran its 20 iterations in
-  5 h 8 min and left 76 markers, 53 in the bucket shadow and 23 in the counters' box; its final
-  report, GDS, ECO stages and sign-off have not run, so the top of the present RTL has no
-  signed-off database. Top trial p1, with both boxes widened (counters 50%, shadow 40%), routes
-  globally with no overflow, setup +9.84 ps and hold +5.47 ps on global-route parasitics.
+  5 h 8 min and left 76 markers, 53 in the bucket shadow and 23 in the counters' box. Its
+  extracted setup (-45.6 ps, on the version counters' read registers) is met after 8 flavor swaps
+  (`base_eco`: setup +5.2 ps, hold +7.0 ps in every mode and corner of a partial `signoff run`,
+  which fails electrical on 548 slew pins at SS). The routed ECO without repair on its 76 markers
+  (`base_eco_drc`) and the swap ECO after it (`base_eco_drc_eco`, the release variant) follow;
+  the top of the present RTL has no whole `signoff run` yet. Top trial p1, with both boxes
+  widened (counters 50%, shadow 40%), routes globally with no overflow, setup +9.84 ps and hold
+  +5.47 ps on global-route parasitics.
 - Top reroute 3, the last top with a whole `signoff run` (SIGNOFF OPEN on electrical, routing
   and drc), was built from the RTL before the reset changes (flow and ECO scripts of commit
   a6488f3). The machine that held its database has been replaced, so it is not rebuilt here and
@@ -80,10 +84,11 @@ Closed:
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
-- The top of the present RTL: top route 11 is routed in detail with 76 router markers left and
-  no final report, so the top has no sign-off, equivalence to the changed RTL, own checks or flat
-  timing of the present RTL. `make signoff` still runs the routed ECO stages of top reroute 3 (commit
-  a6488f3) after the top's detailed route; whether the new layout needs them is not known.
+- The top of the present RTL: top route 11's release variant (`base_eco_drc_eco`: the swap ECO,
+  the routed ECO without repair on the router's 76 markers, the swap ECO again) has no whole
+  `signoff run`, so the top has no sign-off, equivalence to the changed RTL, own checks or flat
+  timing of the present RTL. The second routed ECO and swap ECO of top reroute 3's chain are no
+  longer in `make signoff`; they run at commit a6488f3.
 - On top reroute 3: slew over 0.32 ns on 646 pins at SS (the north-slice inputs, the top's own
   nets, the slices' BUFx2 output drivers, which slice route 5 replaces with BUFx6f, and 50
   scan-enable pins), one M3 spacing marker against VDD in the centre band, three V1.S.2 markers
@@ -95,8 +100,11 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
   detailed route was stopped unfinished at 94 violations; its sign-off rows are from top
   revision 2 run 2 on an earlier release database.
 - The routed ECO's whole repair (`ENGINE_ROUTE_ECO_REPAIR=1`) took setup from -35.6 to -700.2 ps
-  the one time it ran to its end (top routed ECO 1); its two causes are corrected in the script
-  and it has not run again.
+  the one time it ran to its end (top routed ECO 1); its two causes are corrected in the script.
+  On top route 11 its edit session, after two more stops mended in the script (EST-0104 after
+  the gate sizes, GRT-0703 on a buffer removal), repaired 245 slew nets with 253 buffers at
+  -1.8 ps setup on estimates, but its detailed route stood at 14,317 markers after the first pass
+  and was stopped unfinished, so the slew misses stay.
 - `make signoff` has not run as one command: it takes about fourteen hours on this machine,
   longer than a working session. `make handoff` has not run on a database of the present RTL.
 
