@@ -181,5 +181,47 @@ The third start's edit session (``7_eco_route.log``)::
     Top routed ECO: 255 cells added, 123 resized or moved, 0 removed, 897 nets to route again (0 rewired, 53 named by the router's report)
 
 The slew repair's buffers cost setup on six endpoints (-18.8 ps at ``u_slice1/scan_in[3]``, on
-the repair's estimates), which the setup repair takes back to -1.8 ps by 22 resizes; the swap ECO
-after the stage is to take the rest.
+the repair's estimates), which the setup repair takes back to -1.8 ps by 22 resizes.
+
+Its detailed route (``7_eco_route_detail_1.log``, 12 threads) ended its first pass over the die
+at 14,317 markers in 1 hour 7 minutes, five times top reroute 3's first pass (2,748) and near
+the flow's own route after its first iteration (16,584). At that count the router would need
+about as many iterations as the flow's own route, about three hours more, and would likely leave
+markers again, so it was stopped in its first iteration, without a database. The routed ECO
+without repair was started again in its place, and it makes the release variant: the slew misses
+stay open.
+
+Routed ECO without repair
+-------------------------
+
+``make engine-eco-route ENGINE_VARIANT=base_eco ENGINE_ROUTE_ECO_VARIANT=base_eco_drc
+ENGINE_ROUTE_ECO_REPAIR=0 ENGINE_ROUTE_ECO_DRC_REPORT=.../base/5_route_drc.rpt`` (12 threads, at
+commit 49af67a's flow), as ``make signoff`` runs it::
+
+    Top routed ECO: 53 nets named in build/transit_engine/reports/asap7/transit_engine/base/5_route_drc.rpt
+    Top routed ECO: 0 cells added, 0 resized or moved, 0 removed, 53 nets to route again (0 rewired, 53 named by the router's report)
+    Top routed ECO: 7 routed nets opened at worker edges
+    Top routed ECO route: 58 signal nets without a wire before the detailed route
+
+Among the opened nets are five scan-enable leaf nets of the counters' box and two of the bucket
+shadow, each with tens of pins, so the route takes more wire than top reroute 1's 17 nets. The
+router's count after the first pass and each iteration (``7_eco_route_detail_1.log``)::
+
+    1774 468 333 232 202 183 173 169 169 145 99 77 56 50 50 50 27 27 18 18 18
+
+The detailed route took 11,587 s (3 h 13 min): the first pass 1 hour 4 minutes and iteration 1
+54 minutes, each over every worker of the die, the later iterations 1 to 6 minutes. From the
+fourth iteration the count fell by a few markers an iteration (top reroute 1: 612 to 0 by its
+12th), and 18 are left after the 20th (``base_eco_drc/6_1_fill_drc.rpt``): 16 in the bucket
+shadow at x 33.5 to 36.7 um, y 22.9 to 26.6 um (6 metal spacing, 6 end-of-line keep-outs, 3
+shorts, 1 end-of-line spacing) and 2 in the counters' box at (384.7, 32.9) and (390.2, 30.8) um.
+The routed database ``base_eco_drc/6_1_fill.odb`` was written; its final report and GDS, the
+swap ECO after it (``base_eco_drc_eco``, the release variant) and the ``signoff run`` had not
+run when the working session ended.
+
+Picture
+-------
+
+runs/images/engine_route_11_routed.png draws the routed database (``base/6_final.odb``, supply
+straps left out; ``flow/engine/layout_image.tcl``): the strip along the south edge carries the
+top's own logic, the bucket shadow at its west end and the counters' box east of its centre.

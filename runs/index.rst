@@ -40,7 +40,10 @@ route's overflow and the router's count at its 15th iteration, where it was stop
 Slice route 5 gives its ``signoff run`` in both revisions (its second row is its revision 2 ECO in
 mode ``func_r2``). Top routes 9 and 10 give the slack after their clock trees, since their
 global routes stopped on overflow. Top route 11 gives its global route's estimate after the hold
-repair and the router's markers after its 20th iteration (no final report).
+repair and the router's markers after its 20th iteration; its second row gives the partial
+``signoff run`` of its swap ECO database (``base_eco``: slack, electrical and the timing setup
+checks) with the router's 76 markers, and its third the router's markers left by its routed ECO
+without repair (``base_eco_drc``), which has no ``signoff run``.
 
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
 Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
@@ -84,4 +87,6 @@ slice_route_5         slice    72c635a        ECO, rev. 2 +2.87    0         +7.
 engine_route_9        top      665daef        GRT         +0.07    --        +6.03     24         --     --
 engine_route_10       top      710d7cc        GRT         +0.42    --        +10.86    2          --     --
 engine_route_11       top      4a175d1        GRT; DRT    -0.25    -0.38     +10.15    0          76     --
+engine_route_11       top      3c57e99        swap ECO    +5.22    0         +7.0      --         76     --
+engine_route_11       top      49af67a        reroute     --       --        --        --         18     --
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

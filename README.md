@@ -9,7 +9,7 @@ they could have been counted has drained. A slice holds its buckets, a four-way 
 a two-way spill tier in seven 128x64 SRAM macros, and a 32-entry pending-insert queue. The top
 counts live connections per version, retires drained versions and holds the APB registers.
 
-![Routed top, top reroute 3 (the layout of the release variant; top swap ECO 5's flavor swaps change no shape)](runs/images/engine_reroute_3.png)
+![Routed top, top route 11 after its detailed route (variant base; the release variant routes 58 of its nets again and swaps flavors)](runs/images/engine_route_11_routed.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review findings with their fixes in `doc/design_review.rst`, and the
@@ -42,8 +42,12 @@ commit builds slice route 5 and, at the top, top route 11:
   extracted setup (-45.6 ps, on the version counters' read registers) is met after 8 flavor swaps
   (`base_eco`: setup +5.2 ps, hold +7.0 ps in every mode and corner of a partial `signoff run`,
   which fails electrical on 548 slew pins at SS). The routed ECO without repair on its 76 markers
-  (`base_eco_drc`) and the swap ECO after it (`base_eco_drc_eco`, the release variant) follow;
-  the top of the present RTL has no whole `signoff run` yet. Top trial p1, with both boxes
+  (`base_eco_drc`) routed 58 nets again; its router went from 1,774 markers after the first pass
+  to 18 after its 20 iterations (3 h 13 min): 16 in the bucket shadow (x 33 to 37 um, y 23 to
+  27 um) and 2 in the counters' box. Its final report and the swap ECO after it (`base_eco_drc_eco`,
+  the release variant) had not run when the working session ended. The top of the present RTL has no whole `signoff run` yet. The routed ECO's
+  whole repair, which would take the slew misses, was stopped at 14,317 markers after its first
+  pass. Top trial p1, with both boxes
   widened (counters 50%, shadow 40%), routes globally with no overflow, setup +9.84 ps and hold
   +5.47 ps on global-route parasitics.
 - Top reroute 3, the last top with a whole `signoff run` (SIGNOFF OPEN on electrical, routing
@@ -52,7 +56,9 @@ commit builds slice route 5 and, at the top, top route 11:
   its figures stand in its own record. `signoff/pending` gives its misses.
 
 Figures below are from the runs named: slice route 5 (commit 72c635a, its `signoff run` at
-commit 665daef), top routes 9 and 10 (commits 665daef and 710d7cc), top route 11 and top trial p1 (commit 4a175d1), top reroute 3 (commit a6488f3 for its ECO scripts,
+commit 665daef), top routes 9 and 10 (commits 665daef and 710d7cc), top route 11 and top trial p1 (commit 4a175d1;
+the final report, swap ECO and partial `signoff run` of top route 11 at commit 3c57e99, its routed
+ECOs at commit 49af67a), top reroute 3 (commit a6488f3 for its ECO scripts,
 its `signoff run` and own checks at the commit that adds its record), top trials 7 and 8 and top
 revision 2 run 3 (commit a6488f3), top reroute 2 (commit 006ba65), slice drive trials 1 and 2 and
 top trials 4 to 6 (commit 006ba65 and the flow changes of the commit that records them), top
@@ -120,12 +126,17 @@ Known weaknesses of the bench:
 - The first access after an APB reset may end with PSLVERR in the bench (`check_first_access`),
   though the specification says that it is served.
 
-Next: either top route 11's final report, swap ECO and the routed ECO on its 76 markers, or a
-detailed route of top trial p1's wider boxes (whose global route is cleaner) made the flow's
-default; then its whole `signoff run`, the own checks, flat timing, the revision 2 ECO
-on its database and `make handoff`. A rebuild from an empty build folder takes longer than one
-working session (slice 80 minutes, the top to global route about two hours), so the next top run
-needs a build folder that is kept.
+Next: the whole `signoff run` of the release variant `base_eco_drc_eco` (top route 11), the own
+checks and flat timing on it, the revision 2 ECO on its database (about three hours) with its
+sign-off, and `make handoff`. First the final report of `base_eco_drc` (the flow's `do-6_report
+do-gds` in that variant, if it did not finish) and `make engine-eco ENGINE_VARIANT=base_eco_drc`;
+the router's 18 last markers then need another routed ECO without repair on its own report, or
+stay open in the routing and drc rows. The slew misses need either the routed ECO's whole repair
+on a layout whose detailed route it disturbs less, or top trial p1's wider boxes (74 slew misses
+at global route against top route 11's 151) made the default and routed again (about seven hours
+from synthesis). A rebuild from an empty build folder takes longer than one working session
+(slice 80 minutes, the top to its release variant about ten hours), so the next top run needs a
+build folder that is kept.
 
 ## Targets and results
 
