@@ -215,9 +215,12 @@ fourth iteration the count fell by a few markers an iteration (top reroute 1: 61
 12th), and 18 are left after the 20th (``base_eco_drc/6_1_fill_drc.rpt``): 16 in the bucket
 shadow at x 33.5 to 36.7 um, y 22.9 to 26.6 um (6 metal spacing, 6 end-of-line keep-outs, 3
 shorts, 1 end-of-line spacing) and 2 in the counters' box at (384.7, 32.9) and (390.2, 30.8) um.
-The routed database ``base_eco_drc/6_1_fill.odb`` was written; its final report and GDS, the
-swap ECO after it (``base_eco_drc_eco``, the release variant) and the ``signoff run`` had not
-run when the working session ended.
+The stage then wrote the final report and GDS of ``base_eco_drc``, and ``make engine-eco
+ENGINE_VARIANT=base_eco_drc`` (``base_eco_drc_eco``, the release variant) found nothing to swap::
+
+    Top swap ECO: 0 cells swapped (0 hold swaps), worst setup 5.2 ps at the slow corner, worst hold 7.1 ps at the fast corner
+
+The release variant has no ``signoff run`` yet.
 
 Picture
 -------

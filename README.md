@@ -44,8 +44,8 @@ commit builds slice route 5 and, at the top, top route 11:
   which fails electrical on 548 slew pins at SS). The routed ECO without repair on its 76 markers
   (`base_eco_drc`) routed 58 nets again; its router went from 1,774 markers after the first pass
   to 18 after its 20 iterations (3 h 13 min): 16 in the bucket shadow (x 33 to 37 um, y 23 to
-  27 um) and 2 in the counters' box. Its final report and the swap ECO after it (`base_eco_drc_eco`,
-  the release variant) had not run when the working session ended. The top of the present RTL has no whole `signoff run` yet. The routed ECO's
+  27 um) and 2 in the counters' box. The swap ECO after it (`base_eco_drc_eco`, the release variant, built with its final
+  report and GDS) swaps nothing: setup +5.2 ps and hold +7.1 ps on the extracted database. The top of the present RTL has no whole `signoff run` yet. The routed ECO's
   whole repair, which would take the slew misses, was stopped at 14,317 markers after its first
   pass. Top trial p1, with both boxes
   widened (counters 50%, shadow 40%), routes globally with no overflow, setup +9.84 ps and hold
@@ -128,10 +128,8 @@ Known weaknesses of the bench:
 
 Next: the whole `signoff run` of the release variant `base_eco_drc_eco` (top route 11), the own
 checks and flat timing on it, the revision 2 ECO on its database (about three hours) with its
-sign-off, and `make handoff`. First the final report of `base_eco_drc` (the flow's `do-6_report
-do-gds` in that variant, if it did not finish) and `make engine-eco ENGINE_VARIANT=base_eco_drc`;
-the router's 18 last markers then need another routed ECO without repair on its own report, or
-stay open in the routing and drc rows. The slew misses need either the routed ECO's whole repair
+sign-off, and `make handoff`. The router's 18 last markers need another routed ECO without repair on its own
+report, or stay open in the routing and drc rows. The slew misses need either the routed ECO's whole repair
 on a layout whose detailed route it disturbs less, or top trial p1's wider boxes (74 slew misses
 at global route against top route 11's 151) made the default and routed again (about seven hours
 from synthesis). A rebuild from an empty build folder takes longer than one working session
