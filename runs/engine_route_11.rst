@@ -220,7 +220,69 @@ ENGINE_VARIANT=base_eco_drc`` (``base_eco_drc_eco``, the release variant) found 
 
     Top swap ECO: 0 cells swapped (0 hold swaps), worst setup 5.2 ps at the slow corner, worst hold 7.1 ps at the fast corner
 
-The release variant has no ``signoff run`` yet.
+Sign-off of the release variant
+-------------------------------
+
+``signoff run signoff/transit_engine.toml -j 4 --record`` on ``base_eco_drc_eco`` at commit
+bbab4db (1 h 33 min, beside the revision 2 ECO's detailed route)::
+
+    PASS  equiv        6 of 6 items passed, 180 s
+    PASS  crossings    6 of 6 items passed, 251 s
+    OPEN  electrical   7 of 13 items passed, 381 s
+            fail slew/func/SS: 542 pins over; worst u_bucket_shadow/g_row[251].stored_differs$_DFF_P_/SE 0.4751 ns (at most 0.32)
+    PASS  slack        30 of 30 items passed, 384 s
+    FAIL  lvs          6 of 7 items passed, 583 s
+            fail shorts: 3 shorts: VDD to u_version_counters/_08940_, u_bucket_shadow/_2014_ to u_bucket_shadow/_2402_, u_bucket_shadow/_2212_ to u_bucket_shadow/_2586_
+    PASS  bench        16 of 16 items passed, 700 s
+    PASS  coverage     3 of 3 items passed, 898 s
+    OPEN  routing      4 of 15 items passed, 1820 s
+    PASS  ir           2 of 2 items passed, 1823 s
+    PASS  gatesim      24 of 24 items passed, 2195 s
+    PASS  mutants      2 of 2 items passed, 4147 s
+    OPEN  drc          3 of 5 items passed, 5567 s
+            fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (33.60, 22.92) in transit_engine, (33.60, 22.94) in transit_engine
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances [...] : 23nm' at (45.09, 35.54) in transit_engine
+    figures: [...] setup_slack_ns=0.005185 hold_slack_ns=0.007028 [...] power_mw=497.2 [...]
+    SIGNOFF FAIL transit_engine (not signed off): 25 passed; failed: lvs; open: routing, drc, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other items pass as well: lock, placement, size, grid, design, structure, macros,
+parasitics, corners, power, exceptions, clocks, constrained, sdc, rtl, levels and goals.
+Equivalence to the present RTL passes. Setup is +5.2 ps at SS and hold +7.0 ps. The routing check
+reads the router's 18 markers (16 in the bucket shadow, 2 in the counters' box), and its three
+shorts are the lvs check's three. The lvs row was missing from the pending list, so lvs fails
+outright here; the list now carries it. The drc sample (252 of 1,260 windows) finds two M4.S.1
+markers at the router's own M4 spacing marker (VSS against ``g_row[218].row_clock``, beside row
+gate ``g_row[117]``) and one V1.S.2 on row gate ``g_row[86]``'s CLK pin (ICGx5p33DC), the same
+kind as top reroute 3's three. The 542 slew pins at SS are 327 scan-enable pins of the bucket
+shadow's row flops, 213 north-slice inputs over the views' 80 ps (worst 189.1 ps at
+``u_slice5/scan_in[1]``) and 2 long-wire buffers of the register file.
+
+Own checks and flat timing
+--------------------------
+
+``make -k check-reset-unknown check-latency check-saturation check-cells check-scan-shift
+flat-timing slice-check-floorplan engine-check-floorplan`` with ``CELLS_ENGINE_DB`` on the
+release variant, at commit bbab4db (35 minutes). Every check passes but flat timing:
+
+- check-reset-unknown, check-latency and check-saturation (the bench): pass.
+- check-cells: 23,421 placed cells a slice (6.7% SLVT), 36,769 at the top (22.6% SLVT),
+  224,137 in all (9.3% SLVT), against the plan's 24,000, 35,000 and 209,000.
+- check-scan-shift: all 11 chains shift (35,321 flops; the top's 4,849 own scan flops on chains).
+- The slice's and the top's floorplan checks pass (the top's on ``base/3_place.odb``).
+- flat-timing, with slice route 5's routed netlist and parasitics in each copy::
+
+      flat-timing: transit_engine func SS: setup -18.3 ps (TNS -18.8 ps), hold 37.6 ps (TNS 0.0 ps); across the slice boundary setup -18.3 ps in, 48.2 ps out, hold 72.8 ps in, 49.2 ps out
+      flat-timing: transit_engine func FF: setup 260.8 ps (TNS 0.0 ps), hold 4.5 ps (TNS 0.0 ps); across the slice boundary setup 292.2 ps in, 366.2 ps out, hold 15.4 ps in, 21.6 ps out
+      flat-timing: transit_engine shift SS: setup 107.9 ps (TNS 0.0 ps), hold 37.6 ps (TNS 0.0 ps); across the slice boundary setup 1781.7 ps in, 1957.5 ps out, hold 72.8 ps in, 49.2 ps out
+      flat-timing: transit_engine shift FF: setup 532.9 ps (TNS 0.0 ps), hold 4.5 ps (TNS 0.0 ps); across the slice boundary setup 2101.6 ps in, 2174.4 ps out, hold 15.4 ps in, 21.6 ps out
+      flat-timing: FAIL, transit_engine func SS setup -18.3 ps
+
+  The two misses start at input ports: ``scan_in[7]`` to ``u_slice1/reset``'s scan input
+  (-18.3 ps; SDFHx1's scan-input setup arc has no condition, so mode func times it too) and
+  ``close_data[31]`` to ``u_close_port/lane_valid[3]`` (-0.5 ps). Flat, the input delays count
+  from the mean register clock arrival of the whole hierarchy, here a register behind a slice's
+  queue gate at 679.4 ps; the top's sign-off counts them from a top register's clock pin
+  (``u_register_file/response_data[5]``), with the slice views, and both paths pass there.
 
 Picture
 -------

@@ -43,8 +43,9 @@ global routes stopped on overflow. Top route 11 gives its global route's estimat
 repair and the router's markers after its 20th iteration; its second row gives the partial
 ``signoff run`` of its swap ECO database (``base_eco``: slack, electrical and the timing setup
 checks) with the router's 76 markers, and its third the swap ECO's extracted figures on the release
-variant ``base_eco_drc_eco`` with the router's markers left by its routed ECO without repair (no
-``signoff run``).
+variant ``base_eco_drc_eco`` with the router's markers left by its routed ECO without repair; its
+fourth gives the whole ``signoff run`` of that release variant (SIGNOFF FAIL: lvs, routing, drc
+and electrical) with the routing check's 18 markers.
 
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
 Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
@@ -90,4 +91,5 @@ engine_route_10       top      710d7cc        GRT         +0.42    --        +10
 engine_route_11       top      4a175d1        GRT; DRT    -0.25    -0.38     +10.15    0          76     --
 engine_route_11       top      3c57e99        swap ECO    +5.22    0         +7.0      --         76     --
 engine_route_11       top      49af67a        reroute     +5.2     0         +7.1      --         18     --
+engine_route_11       top      bbab4db        signoff     +5.19    0         +7.0      --         18     5,612
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

@@ -1,19 +1,19 @@
 name,figure,value
 transit_engine,bench_cycles,36349
 transit_engine,bench_lookups_per_cycle,1
-transit_engine,cell_area_um2,5763.4
+transit_engine,cell_area_um2,5611.75
 transit_engine,core_area_um2,122040
 transit_engine,die_area_um2,122360
 transit_engine,excepted_endpoints,422
 transit_engine,exceptions,20
-transit_engine,hold_slack_ns,0.004945
+transit_engine,hold_slack_ns,0.007028
 transit_engine,max_delays_ns,2.5
 transit_engine,period_ns,1
-transit_engine,power_mw,497.33
-transit_engine,setup_slack_ns,0.008511
-transit_engine,synth_cells,29853
+transit_engine,power_mw,497.199
+transit_engine,setup_slack_ns,0.005185
+transit_engine,synth_cells,29502
 transit_engine,timed_endpoints,23536
-transit_engine,wire_length_um,707235
+transit_engine,wire_length_um,684281
 transit_engine_r2,bench_cycles,36349
 transit_engine_r2,bench_lookups_per_cycle,1
 transit_engine_r2,cell_area_um2,5919.29

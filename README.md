@@ -44,21 +44,28 @@ commit builds slice route 5 and, at the top, top route 11:
   which fails electrical on 548 slew pins at SS). The routed ECO without repair on its 76 markers
   (`base_eco_drc`) routed 58 nets again; its router went from 1,774 markers after the first pass
   to 18 after its 20 iterations (3 h 13 min): 16 in the bucket shadow (x 33 to 37 um, y 23 to
-  27 um) and 2 in the counters' box. The swap ECO after it (`base_eco_drc_eco`, the release variant, built with its final
-  report and GDS) swaps nothing: setup +5.2 ps and hold +7.1 ps on the extracted database. The top of the present RTL has no whole `signoff run` yet. The routed ECO's
-  whole repair, which would take the slew misses, was stopped at 14,317 markers after its first
-  pass. Top trial p1, with both boxes
+  27 um) and 2 in the counters' box. The swap ECO after it (`base_eco_drc_eco`, the release
+  variant, built with its final report and GDS) swaps nothing: setup +5.2 ps and hold +7.1 ps on
+  the extracted database. Its whole `signoff run` (commit bbab4db) ends in SIGNOFF FAIL: 25
+  checks pass, equivalence to the present RTL, slack (setup +5.2 ps, hold +7.0 ps), gate-level
+  simulation and mutants among them; lvs fails on the router's 3 shorts, and routing (the
+  router's 18 markers), drc (2 M4.S.1 and 1 V1.S.2 in 252 of 1,260 windows) and electrical (542
+  slew pins at SS) are open. The own checks pass on it but flat timing, which misses setup in
+  mode func at SS by 18.3 ps on two input-port paths (`scan_in[7]` into `u_slice1`, and
+  `close_data[31]` by 0.5 ps). The routed ECO's whole repair, which would take the slew misses,
+  was stopped at 14,317 markers after its first pass. Top trial p1, with both boxes
   widened (counters 50%, shadow 40%), routes globally with no overflow, setup +9.84 ps and hold
   +5.47 ps on global-route parasitics.
-- Top reroute 3, the last top with a whole `signoff run` (SIGNOFF OPEN on electrical, routing
-  and drc), was built from the RTL before the reset changes (flow and ECO scripts of commit
+- Top reroute 3, the top before top route 11 with a whole `signoff run` (SIGNOFF OPEN on
+  electrical, routing and drc), was built from the RTL before the reset changes (flow and ECO scripts of commit
   a6488f3). The machine that held its database has been replaced, so it is not rebuilt here and
   its figures stand in its own record. `signoff/pending` gives its misses.
 
 Figures below are from the runs named: slice route 5 (commit 72c635a, its `signoff run` at
 commit 665daef), top routes 9 and 10 (commits 665daef and 710d7cc), top route 11 and top trial p1 (commit 4a175d1;
 the final report, swap ECO and partial `signoff run` of top route 11 at commit 3c57e99, its routed
-ECOs at commit 49af67a), top reroute 3 (commit a6488f3 for its ECO scripts,
+ECOs at commit 49af67a, the `signoff run` of its release variant, its own checks and flat timing
+at commit bbab4db), top reroute 3 (commit a6488f3 for its ECO scripts,
 its `signoff run` and own checks at the commit that adds its record), top trials 7 and 8 and top
 revision 2 run 3 (commit a6488f3), top reroute 2 (commit 006ba65), slice drive trials 1 and 2 and
 top trials 4 to 6 (commit 006ba65 and the flow changes of the commit that records them), top
@@ -79,28 +86,29 @@ Closed:
   revision 1 (setup +3.06 ps, hold +7.6 ps) and for revision 2 (its ECO swaps 363 cell flavors,
   1.55%, setup +2.87 ps in mode `func_r2`, the frozen table passing). Flat timing of the slice
   passes in every mode and corner of revision 1.
-- At the top, on top reroute 3 (the RTL before the reset changes): setup at SS (+8.5 ps) and hold
-  in every mode and corner (+4.9 ps), clock slew (49.6 ps at TT), port-register skew, lvs, static
-  IR drop within the top's 1.5% share, equivalence, gate-level simulation, mutants, placement,
-  grid, macros, the levels' budgets and the die-area goals, and the own checks: cell counts
-  (37,436 at the top, 224,084 in all, SLVT 24.4% at the top), scan shift through all 11 chains
-  and the floorplan check. None of these has run on a top of the present RTL.
+- At the top of the present RTL, in the whole `signoff run` of top route 11's release variant
+  `base_eco_drc_eco` (commit bbab4db): equivalence to the present RTL, setup at SS (+5.2 ps) and
+  hold (+7.0 ps) in every mode and corner, clocks (clock slew and port-register skew), crossings,
+  static IR drop within the top's 1.5% share, gate-level simulation, mutants, bench and coverage,
+  placement, grid, macros, parasitics, corners, the constraint checks, the levels' budgets and
+  the die-area goals. The own checks pass on it: cell counts (36,769 at the top, 224,137 in all,
+  SLVT 22.6% at the top), scan shift through all 11 chains, the floorplan checks, the reset,
+  latency and saturation runs.
 - Each own check is seen to fail on a planted fault. Flat timing fails on negative setup or hold
   slack in any mode and corner, and on its planted fault (a 300 ps clock on the placed slice).
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
-- The top of the present RTL: top route 11's release variant (`base_eco_drc_eco`: the swap ECO,
-  the routed ECO without repair on the router's 76 markers, the swap ECO again) has no whole
-  `signoff run`, so the top has no sign-off, equivalence to the changed RTL, own checks or flat
-  timing of the present RTL. The second routed ECO and swap ECO of top reroute 3's chain are no
+- The top of the present RTL (top route 11, `base_eco_drc_eco`) is not signed off: SIGNOFF FAIL
+  on lvs (the router's 3 shorts, two in the bucket shadow and one against VDD in the counters'
+  box), with routing (the router's 18 markers, 16 of them in the bucket shadow at x 33 to 37 um,
+  y 23 to 27 um), drc (two M4.S.1 at the router's M4 marker and one V1.S.2 on a row gate's CLK
+  pin, a rule that the technology LEF does not give the router) and electrical (542 slew pins at
+  SS: 327 scan-enable pins of the bucket shadow's row flops, 213 north-slice inputs over the
+  views' 80 ps, 2 register-file wire buffers) open. Flat timing misses setup in mode func at SS
+  by 18.3 ps on `scan_in[7]` into `u_slice1` and by 0.5 ps on `close_data[31]`, so the
+  flat-timing check fails. The second routed ECO and swap ECO of top reroute 3's chain are no
   longer in `make signoff`; they run at commit a6488f3.
-- On top reroute 3: slew over 0.32 ns on 646 pins at SS (the north-slice inputs, the top's own
-  nets, the slices' BUFx2 output drivers, which slice route 5 replaces with BUFx6f, and 50
-  scan-enable pins), one M3 spacing marker against VDD in the centre band, three V1.S.2 markers
-  on row gates' CLK pins (a rule that the technology LEF does not give the router), and flat
-  timing at SS in mode func at -10.7 ps into the north slices, on which the flat-timing check
-  fails.
 - Revision 2 of the top has not run on a top of the present RTL. On top reroute 3 (top revision 2
   run 3) its edit session read +15.1 ps at the result ports on global-route parasitics, and its
   detailed route was stopped unfinished at 94 violations; its sign-off rows are from top
@@ -126,33 +134,34 @@ Known weaknesses of the bench:
 - The first access after an APB reset may end with PSLVERR in the bench (`check_first_access`),
   though the specification says that it is served.
 
-Next: the whole `signoff run` of the release variant `base_eco_drc_eco` (top route 11), the own
-checks and flat timing on it, the revision 2 ECO on its database (about three hours) with its
-sign-off, and `make handoff`. The router's 18 last markers need another routed ECO without repair on its own
-report, or stay open in the routing and drc rows. The slew misses need either the routed ECO's whole repair
-on a layout whose detailed route it disturbs less, or top trial p1's wider boxes (74 slew misses
-at global route against top route 11's 151) made the default and routed again (about seven hours
-from synthesis). A rebuild from an empty build folder takes longer than one working session
-(slice 80 minutes, the top to its release variant about ten hours), so the next top run needs a
-build folder that is kept.
+Next: the revision 2 ECO on the release variant's database and its sign-off, and `make handoff`.
+The router's 18 last markers (and with them the 3 shorts and the drc sample's M4.S.1 markers)
+need another routed ECO without repair on the release variant's own routing report, after which
+revision 2 has to be built again on the new database (about three and a half hours and three
+hours). The slew misses need either the routed ECO's whole repair on a layout whose detailed
+route it disturbs less, or top trial p1's wider boxes (74 slew misses at global route against
+top route 11's 151) made the default and routed again (about seven hours from synthesis). A
+rebuild from an empty build folder takes longer than one working session (slice 80 minutes, the
+top to its release variant about ten hours), so the next top run needs a build folder that is
+kept.
 
 ## Targets and results
 
 | Target | Specification | Revision 1 | Revision 2 | Run |
 |---|---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | setup +3.06 ps, hold +7.6 ps (FF) | setup +2.87 ps, hold +7.6 ps (FF), `func_r2` | slice route 5 in both revisions, `signoff run` |
-| Core clock, top | 1.0 GHz at SS | setup +8.5 ps at SS, hold +4.9 ps, extracted; flat -10.7 ps in mode func at SS (all into the north slices), met elsewhere; the present RTL's top is not yet routed | setup -106.1 ps at SS on the requests, `func_r2`, on an earlier release database | top reroute 3 (the RTL before the reset changes), top revision 2 run 2, `signoff run` and `make flat-timing` |
-| Port budgets, top | requests 400 ps, results 450 ps (revision 2: 500, 550 ps) | met with the slice views; -10.7 ps flat into the north slices at SS | result ports -1,564.9 ps at SS routed on an earlier release database (-10.9 ps on global-route parasitics, probe 2) | top reroute 3; top revision 2 run 2 and probe 2 |
+| Core clock, top | 1.0 GHz at SS | setup +5.2 ps at SS, hold +7.0 ps, extracted; flat -18.3 ps in mode func at SS (two input-port paths: `scan_in[7]` into `u_slice1`, `close_data[31]` -0.5 ps), met elsewhere | setup -106.1 ps at SS on the requests, `func_r2`, on an earlier release database | top route 11 (`base_eco_drc_eco`) and top revision 2 run 2, `signoff run`; top route 11, `make flat-timing` |
+| Port budgets, top | requests 400 ps, results 450 ps (revision 2: 500, 550 ps) | met with the slice views; flat -18.3 ps into the slices at SS, +48.2 ps out | result ports -1,564.9 ps at SS routed on an earlier release database (-10.9 ps on global-route parasitics, probe 2) | top route 11; top revision 2 run 2 and probe 2 |
 | Port budgets, slice | requests 700 ps, results 600 ps (revision 2: requests 750 ps) | met | met | slice route 5 |
 | APB clock | 100 MHz, asynchronous | crossings pass | -- | top route 4 |
 | Result latency | at most 8 cycles | 6 cycles on every pipeline | unchanged (no register added) | `make check-latency` |
 | Lookups per cycle | 1.0 | 1.000 | 1.000 | bench `+test=workload` |
 | Slice outline | about 1.8:1, 52% starting utilization, M1 to M6 | 135.918 x 75.87 um, 1.79:1 | frozen | slice route 4 |
 | Top outline | about 3:1, own logic at 56%, channels at most 12 um, M1 to M7 | 591.624 x 206.82 um, 2.86:1, channels 11.826 and 11.88 um | frozen | top route 4 |
-| Static IR drop | 0.5% in the slice, 1.5% in the top | slice 0.31% (VDD); top 0.61% (VSS; VDD 0.47%) | slice passes | slice route 5; top reroute 3, `signoff run` |
-| Clock slew | 60 ps | slice met; top 49.65 ps at TT | -- | slice route 5; top reroute 3, `signoff run` |
-| SLVT share | at most 35% a level | slice 6.6%, top 24.4%, 9.6% in all | slice 1.55% of cells swapped | `make check-cells` on slice route 4 and top reroute 3; slice route 5's ECO |
-| Cells | 24,000 a slice, 35,000 top, 209,000 in all | 23,331 a slice, 37,436 top, 224,084 in all | slice 363 resized (1.55%, limit 3%); top 1,190 of 37,431 (3.18%, limit 12%) on an earlier release | `make check-cells` on slice route 4 and top reroute 3, slice route 5's ECO, `make check-eco-r2` on top revision 2 run 2 |
+| Static IR drop | 0.5% in the slice, 1.5% in the top | slice 0.31% (VDD); top 0.61% (VSS; VDD 0.41%) | slice passes | slice route 5; top route 11, `signoff run` |
+| Clock slew | 60 ps | slice met; top 53.2 ps at TT | -- | slice route 5; top route 11, `signoff run` |
+| SLVT share | at most 35% a level | slice 6.7%, top 22.6%, 9.3% in all | slice 1.55% of cells swapped | `make check-cells` on slice route 5 and top route 11; slice route 5's ECO |
+| Cells | 24,000 a slice, 35,000 top, 209,000 in all | 23,421 a slice, 36,769 top, 224,137 in all | slice 363 resized (1.55%, limit 3%); top 1,190 of 37,431 (3.18%, limit 12%) on an earlier release | `make check-cells` on slice route 5 and top route 11, slice route 5's ECO, `make check-eco-r2` on top revision 2 run 2 |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | top 29/30, 20/20; slice 30/30, 20/20 | same RTL | `make function` (top at commit 665daef) |
 
 ## Verification
