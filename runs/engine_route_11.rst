@@ -284,6 +284,36 @@ release variant, at commit bbab4db (35 minutes). Every check passes but flat tim
   queue gate at 679.4 ps; the top's sign-off counts them from a top register's clock pin
   (``u_register_file/response_data[5]``), with the slice views, and both paths pass there.
 
+Held-wire route probe
+---------------------
+
+A probe of a faster way to take the router's last markers, on a copy of the release database in
+the build folder (not the release variant): ``flow/engine/held_route_probe.py`` (the runs below
+used the same steps in an earlier form of the script, with other messages) opens the 15 nets of
+the routing check's 18 markers, routes them globally, and holds every other signal net (38,374
+nets, 1,071,188 shapes) as special wiring, which the detailed router treats as fixed; it ran at
+3 threads beside the revision 2 ECO's detailed route.
+
+- Probe 1, 20 iterations set: the first pass took about 10 minutes, against an hour for the
+  routed ECO's pass over the die, and the router's count went
+  ``552 293 293 233 180 137 131 117 105 93 90 90``; from the 8th iteration each took 15 to 35
+  minutes, and the run was stopped in its 13th without a database.
+- Probe 2, 3 iterations with a report after each: all 293 markers after the second iteration
+  involve one of the 15 opened nets against a held neighbour (122 shorts, 103 end-of-line
+  keep-outs, 34 metal spacings), 288 of them in the bucket shadow. With its neighbours fixed the
+  router finds no clean path for the opened nets there; the markers are those of a crowded
+  region, not of the held shapes.
+- Probe 3 opens as well every net whose guides cross a window round the markers (x 32 to 38 um,
+  y 22 to 28 um, and x 383 to 391 um, y 30 to 34 um): 1,307 nets opened, 37,082 held.
+  Its first pass, over many more nets, ran at one thread's pace and stood at 8,552 markers at
+  40% after about an hour; it could not end before the working time did and was stopped
+  unfinished, without a database.
+
+So holding the rest of the die makes each pass short, but the 15 nets alone cannot be routed
+clean in the bucket shadow; the opened region has to be large enough for the router to move
+neighbours, and the bucket shadow's crowding (see transit_engine:electrical and top trial p1's
+wider shadow box) is the cause behind both.
+
 Picture
 -------
 

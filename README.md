@@ -109,10 +109,11 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
   by 18.3 ps on `scan_in[7]` into `u_slice1` and by 0.5 ps on `close_data[31]`, so the
   flat-timing check fails. The second routed ECO and swap ECO of top reroute 3's chain are no
   longer in `make signoff`; they run at commit a6488f3.
-- Revision 2 of the top has not run on a top of the present RTL. On top reroute 3 (top revision 2
-  run 3) its edit session read +15.1 ps at the result ports on global-route parasitics, and its
-  detailed route was stopped unfinished at 94 violations; its sign-off rows are from top
-  revision 2 run 2 on an earlier release database.
+- Revision 2 of the top: its ECO on the release variant's database (top revision 2 run 4,
+  runs/engine_r2_4.rst) reads -31.4 ps at the result ports on the changed nets' global routes,
+  and its detailed route left 11 markers (6 in the bucket shadow, 5 in the version counters,
+  none on the ECO's nets) after 4 h 12 min; it has no `signoff run` yet, and its sign-off rows
+  are from top revision 2 run 2 on an earlier release database.
 - The routed ECO's whole repair (`ENGINE_ROUTE_ECO_REPAIR=1`) took setup from -35.6 to -700.2 ps
   the one time it ran to its end (top routed ECO 1); its two causes are corrected in the script.
   On top route 11 its edit session, after two more stops mended in the script (EST-0104 after
@@ -120,7 +121,9 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
   -1.8 ps setup on estimates, but its detailed route stood at 14,317 markers after the first pass
   and was stopped unfinished, so the slew misses stay.
 - `make signoff` has not run as one command: it takes about fourteen hours on this machine,
-  longer than a working session. `make handoff` has not run on a database of the present RTL.
+  longer than a working session. The hand-off views of the first revision were written from the
+  present databases (`make handoff-transit_slice_r1 handoff-transit_engine_r1`, 10 minutes, at
+  commit bbab4db); `make handoff` as a whole, which needs both revisions, has not run.
 
 Known weaknesses of the bench:
 
