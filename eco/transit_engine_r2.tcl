@@ -21,8 +21,10 @@ set tech [ord::get_db_tech]
 # sign-off's macros check then failed on the LVTN to SLVTP layers). The revision 2 LEF is read
 # under a library of its own, and each slice instance takes its master, which must have the same
 # pins: swapMaster refuses a master whose pins differ. Outline, pins and routing obstructions are
-# the same, so no wire changes.
-set abstract [file join [file dirname $::env(ECO_ROUTE_DB)] transit_slice_r2.lef]
+# the same, so no wire changes. The copy stands in a folder of its own: KLayout's GDS merge reads
+# every LEF beside the DEF, and a second transit_slice macro there stops it (top revision 2 run 4).
+set abstract [file join [file dirname $::env(ECO_ROUTE_DB)] r2_abstract transit_slice_r2.lef]
+file mkdir [file dirname $abstract]
 file copy -force $views/transit_slice.lef $abstract
 read_lef $abstract
 set r2_master NULL

@@ -48,3 +48,14 @@ supplies, the M4 spacing of ``g_row[218].row_clock`` to VSS, an M4 short between
 revision's markers, and 5 in the version counters (M3 spacing of three nets to a supply, an M3
 short between ``_10026_`` and ``_10040_`` at (388.33, 33.07) um and a V4 cut spacing), near the
 first revision's two there.
+
+Final report and GDS
+--------------------
+
+The stage's final report ran (6 minutes), and its GDS merge then stopped: KLayout's DEF reader
+reads every LEF beside the DEF, and the ECO had left its copy of the revision 2 slice abstract
+(``transit_slice_r2.lef``, read under a library of its own for the slices' ``swapMaster``) in the
+results folder, so the merge met a second ``transit_slice`` macro ("Duplicate MACRO name"). The
+ECO script now writes that copy into a folder of its own (``r2_abstract/``); the copy of this run
+was moved there by hand and the flow's ``do-gds`` step run again on the same database, which is
+what the corrected script gives.
