@@ -305,8 +305,8 @@ nets, 1,071,188 shapes) as special wiring, which the detailed router treats as f
   region, not of the held shapes.
 - Probe 3 opens as well every net whose guides cross a window round the markers (x 32 to 38 um,
   y 22 to 28 um, and x 383 to 391 um, y 30 to 34 um): 1,307 nets opened, 37,082 held.
-  Its first pass, over many more nets, ran at one thread's pace and stood at 8,552 markers at
-  40% after about an hour; it could not end before the working time did and was stopped
+  Its first pass, over many more nets, ran at one thread's pace and stood at 10,259 markers at
+  60% after about 80 minutes; it could not end before the working time did and was stopped
   unfinished, without a database.
 
 So holding the rest of the die makes each pass short, but the 15 nets alone cannot be routed

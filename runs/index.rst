@@ -45,7 +45,9 @@ repair and the router's markers after its 20th iteration; its second row gives t
 checks) with the router's 76 markers, and its third the swap ECO's extracted figures on the release
 variant ``base_eco_drc_eco`` with the router's markers left by its routed ECO without repair; its
 fourth gives the whole ``signoff run`` of that release variant (SIGNOFF FAIL: lvs, routing, drc
-and electrical) with the routing check's 18 markers.
+and electrical) with the routing check's 18 markers. Top revision 2 run 4 gives its ``signoff run``
+in mode ``func_r2`` (TNS of the result ports and the internal endpoints together), its
+incremental global route's overflow and the router's markers after its 20th iteration.
 
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========
 Run                   Level    Commit         Stage       WNS      TNS       Hold      Overflow   DRC    Area (um2)
@@ -92,4 +94,5 @@ engine_route_11       top      4a175d1        GRT; DRT    -0.25    -0.38     +10
 engine_route_11       top      3c57e99        swap ECO    +5.22    0         +7.0      --         76     --
 engine_route_11       top      49af67a        reroute     +5.2     0         +7.1      --         18     --
 engine_route_11       top      bbab4db        signoff     +5.19    0         +7.0      --         18     5,612
+engine_r2_4           top      ff51031        ECO, rev. 2 -87.1    -732.8    +7.0      0          11     5,757
 ===================== ======== ============== =========== ======== ========= ========= ========== ====== ===========

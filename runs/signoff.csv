@@ -16,19 +16,19 @@ transit_engine,timed_endpoints,23536
 transit_engine,wire_length_um,684281
 transit_engine_r2,bench_cycles,36349
 transit_engine_r2,bench_lookups_per_cycle,1
-transit_engine_r2,cell_area_um2,5919.29
+transit_engine_r2,cell_area_um2,5756.71
 transit_engine_r2,core_area_um2,122040
 transit_engine_r2,die_area_um2,122360
 transit_engine_r2,excepted_endpoints,422
 transit_engine_r2,exceptions,20
-transit_engine_r2,hold_slack_ns,0.006071
+transit_engine_r2,hold_slack_ns,0.007042
 transit_engine_r2,max_delays_ns,2.5
 transit_engine_r2,period_ns,1
-transit_engine_r2,power_mw,502.49
-transit_engine_r2,setup_slack_ns,-1.56493
-transit_engine_r2,synth_cells,29853
+transit_engine_r2,power_mw,499.115
+transit_engine_r2,setup_slack_ns,-0.087061
+transit_engine_r2,synth_cells,29502
 transit_engine_r2,timed_endpoints,23536
-transit_engine_r2,wire_length_um,887016
+transit_engine_r2,wire_length_um,729542
 transit_slice,bench_cycles,36349
 transit_slice,bench_lookups_per_cycle,1
 transit_slice,cell_area_um2,3651.42

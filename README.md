@@ -65,7 +65,8 @@ Figures below are from the runs named: slice route 5 (commit 72c635a, its `signo
 commit 665daef), top routes 9 and 10 (commits 665daef and 710d7cc), top route 11 and top trial p1 (commit 4a175d1;
 the final report, swap ECO and partial `signoff run` of top route 11 at commit 3c57e99, its routed
 ECOs at commit 49af67a, the `signoff run` of its release variant, its own checks and flat timing
-at commit bbab4db), top reroute 3 (commit a6488f3 for its ECO scripts,
+at commit bbab4db), top revision 2 run 4 (its ECO at commit bbab4db, its GDS and `signoff run` at
+commit ff51031), top reroute 3 (commit a6488f3 for its ECO scripts,
 its `signoff run` and own checks at the commit that adds its record), top trials 7 and 8 and top
 revision 2 run 3 (commit a6488f3), top reroute 2 (commit 006ba65), slice drive trials 1 and 2 and
 top trials 4 to 6 (commit 006ba65 and the flow changes of the commit that records them), top
@@ -109,11 +110,14 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
   by 18.3 ps on `scan_in[7]` into `u_slice1` and by 0.5 ps on `close_data[31]`, so the
   flat-timing check fails. The second routed ECO and swap ECO of top reroute 3's chain are no
   longer in `make signoff`; they run at commit a6488f3.
-- Revision 2 of the top: its ECO on the release variant's database (top revision 2 run 4,
-  runs/engine_r2_4.rst) reads -31.4 ps at the result ports on the changed nets' global routes,
-  and its detailed route left 11 markers (6 in the bucket shadow, 5 in the version counters,
-  none on the ECO's nets) after 4 h 12 min; it has no `signoff run` yet, and its sign-off rows
-  are from top revision 2 run 2 on an earlier release database.
+- Revision 2 of the top (top revision 2 run 4, runs/engine_r2_4.rst: the ECO on the release
+  variant's database, within the change limits, 3.34% of the top's cells) is not signed off:
+  SIGNOFF FAIL on lvs (the router's 3 shorts, in the bucket shadow and the version counters), with
+  slack (setup in mode `func_r2` at SS -87.1 ps on the result ports and -18.1 ps on a version
+  counter path; flat -81.1 ps), routing (11 markers, none on the ECO's nets), drc (the
+  first revision's three markers), electrical (556 slew pins at SS) and macros (the threshold-implant obstructions of the slice
+  abstract) open. Equivalence, the frozen-table check, hold, gate-level simulation and mutants
+  pass.
 - The routed ECO's whole repair (`ENGINE_ROUTE_ECO_REPAIR=1`) took setup from -35.6 to -700.2 ps
   the one time it ran to its end (top routed ECO 1); its two causes are corrected in the script.
   On top route 11 its edit session, after two more stops mended in the script (EST-0104 after
@@ -123,7 +127,7 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
 - `make signoff` has not run as one command: it takes about fourteen hours on this machine,
   longer than a working session. The hand-off views of the first revision were written from the
   present databases (`make handoff-transit_slice_r1 handoff-transit_engine_r1`, 10 minutes, at
-  commit bbab4db); `make handoff` as a whole, which needs both revisions, has not run.
+  commit bbab4db); `make handoff` as a whole, which needs both revisions' databases, has not run.
 
 Known weaknesses of the bench:
 
@@ -137,24 +141,26 @@ Known weaknesses of the bench:
 - The first access after an APB reset may end with PSLVERR in the bench (`check_first_access`),
   though the specification says that it is served.
 
-Next: the revision 2 ECO on the release variant's database and its sign-off, and `make handoff`.
-The router's 18 last markers (and with them the 3 shorts and the drc sample's M4.S.1 markers)
-need another routed ECO without repair on the release variant's own routing report, after which
-revision 2 has to be built again on the new database (about three and a half hours and three
-hours). The slew misses need either the routed ECO's whole repair on a layout whose detailed
-route it disturbs less, or top trial p1's wider boxes (74 slew misses at global route against
-top route 11's 151) made the default and routed again (about seven hours from synthesis). A
-rebuild from an empty build folder takes longer than one working session (slice 80 minutes, the
-top to its release variant about ten hours), so the next top run needs a build folder that is
-kept.
+Next: the router's last markers in both revisions (and with them the 3 shorts of each and the
+drc sample's M4.S.1 markers) need a routed ECO without repair on each database's own routing
+report (about three and a half hours each at this die size), or a region opened wide enough round
+them in the bucket shadow for the router to move neighbours (the held-wire probe in
+runs/engine_route_11.rst); revision 2's result ports need a flavor swap ECO after its detailed
+route, or a larger margin in its repair. The slew misses need either the routed ECO's whole
+repair on a layout whose detailed route it disturbs less, or top trial p1's wider boxes (74 slew
+misses at global route against top route 11's 151) made the default and routed again (about
+seven hours from synthesis), which would also ease the bucket shadow's crowding behind the
+markers. A rebuild from an empty build folder takes longer than one working session (slice 80
+minutes, the top to its release variant about ten hours, revision 2 about four and a half more),
+so the next top run needs a build folder that is kept.
 
 ## Targets and results
 
 | Target | Specification | Revision 1 | Revision 2 | Run |
 |---|---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS, 5% OCV, 30/10 ps uncertainty | setup +3.06 ps, hold +7.6 ps (FF) | setup +2.87 ps, hold +7.6 ps (FF), `func_r2` | slice route 5 in both revisions, `signoff run` |
-| Core clock, top | 1.0 GHz at SS | setup +5.2 ps at SS, hold +7.0 ps, extracted; flat -18.3 ps in mode func at SS (two input-port paths: `scan_in[7]` into `u_slice1`, `close_data[31]` -0.5 ps), met elsewhere | setup -106.1 ps at SS on the requests, `func_r2`, on an earlier release database | top route 11 (`base_eco_drc_eco`) and top revision 2 run 2, `signoff run`; top route 11, `make flat-timing` |
-| Port budgets, top | requests 400 ps, results 450 ps (revision 2: 500, 550 ps) | met with the slice views; flat -18.3 ps into the slices at SS, +48.2 ps out | result ports -1,564.9 ps at SS routed on an earlier release database (-10.9 ps on global-route parasitics, probe 2) | top route 11; top revision 2 run 2 and probe 2 |
+| Core clock, top | 1.0 GHz at SS | setup +5.2 ps at SS, hold +7.0 ps, extracted; flat -18.3 ps in mode func at SS (two input-port paths: `scan_in[7]` into `u_slice1`, `close_data[31]` -0.5 ps), met elsewhere | setup -18.1 ps at SS inside the top and -87.1 ps on the result ports, `func_r2`; flat -81.1 ps | top route 11 (`base_eco_drc_eco`) and top revision 2 run 4, `signoff run` and `make flat-timing` |
+| Port budgets, top | requests 400 ps, results 450 ps (revision 2: 500, 550 ps) | met with the slice views; flat -18.3 ps into the slices at SS, +48.2 ps out | result ports -87.1 ps at SS (20 of 310 endpoints); -31.4 ps on global-route parasitics in the ECO | top route 11; top revision 2 run 4 |
 | Port budgets, slice | requests 700 ps, results 600 ps (revision 2: requests 750 ps) | met | met | slice route 5 |
 | APB clock | 100 MHz, asynchronous | crossings pass | -- | top route 4 |
 | Result latency | at most 8 cycles | 6 cycles on every pipeline | unchanged (no register added) | `make check-latency` |
@@ -164,7 +170,7 @@ kept.
 | Static IR drop | 0.5% in the slice, 1.5% in the top | slice 0.31% (VDD); top 0.61% (VSS; VDD 0.41%) | slice passes | slice route 5; top route 11, `signoff run` |
 | Clock slew | 60 ps | slice met; top 53.2 ps at TT | -- | slice route 5; top route 11, `signoff run` |
 | SLVT share | at most 35% a level | slice 6.7%, top 22.6%, 9.3% in all | slice 1.55% of cells swapped | `make check-cells` on slice route 5 and top route 11; slice route 5's ECO |
-| Cells | 24,000 a slice, 35,000 top, 209,000 in all | 23,421 a slice, 36,769 top, 224,137 in all | slice 363 resized (1.55%, limit 3%); top 1,190 of 37,431 (3.18%, limit 12%) on an earlier release | `make check-cells` on slice route 5 and top route 11, slice route 5's ECO, `make check-eco-r2` on top revision 2 run 2 |
+| Cells | 24,000 a slice, 35,000 top, 209,000 in all | 23,421 a slice, 36,769 top, 224,137 in all | slice 363 resized (1.55%, limit 3%); top 1,229 of 36,777 (3.34%, limit 12%) | `make check-cells` on slice route 5 and top route 11, slice route 5's ECO, `make check-eco-r2` on top revision 2 run 4 |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | top 29/30, 20/20; slice 30/30, 20/20 | same RTL | `make function` (top at commit 665daef) |
 
 ## Verification
