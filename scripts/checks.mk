@@ -99,7 +99,7 @@ check-saturation-fails:
 	@cd $(CHECKS_ROOT); missed=0; \
 	for case in saturation:saturation_no_error saturation:saturation_drained bucket_collision:remap_hold_gate \
 		scrub_insert:scrub_write_compare scrub_insert:scrub_empty_ageing reset_core:reset_armed_in_init \
-		reset_core:reset_response_cleared; do \
+		reset_core:reset_response_cleared reset_core:not_live_error_kept; do \
 		test_name=$${case%%:*}; patch=tests/cases/$${case#*:}.patch; \
 		if tests/run_bench.sh $$test_name $$patch > $(CHECKS_WORK)/bench_$${case#*:}.log 2>&1; then \
 			echo "check-saturation-fails: $$test_name passed on $$patch"; missed=$$((missed + 1)); \

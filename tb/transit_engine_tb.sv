@@ -160,6 +160,7 @@ module transit_engine_tb;
   bit [5:0]     close_wheel [4096][$];
   bit           close_holding;
   bit [31:0]    close_word;
+  bit           close_offer_in_reset;
   longint       close_transfers;
   bit           workload_closes;
   int           workload_new_percent;
@@ -457,7 +458,14 @@ module transit_engine_tb;
   endfunction
 
   // Close port
+  // With close_offer_in_reset set, closes of version 50 are offered while rst_n is low. Those
+  // taken before close_ready falls are cleared by the core reset, so the model does not see them.
   function automatic void drive_close();
+    if (!rst_level && close_offer_in_reset) begin
+      close_valid = 1;
+      close_data = {4{2'b10, 6'd50}};
+      return;
+    end
     foreach (close_wheel[cycle % 4096][i]) close_queue.push_back(close_wheel[cycle % 4096][i]);
     close_wheel[cycle % 4096].delete();
     if (!close_holding && close_queue.size() > 0 && rst_level) begin
@@ -1229,6 +1237,23 @@ module transit_engine_tb;
       check_status();
       clear_errors(4'b0011);
     end
+
+    // Closes of a version that is not live, taken before rst_n falls and on the edges after it
+    // until close_ready falls: the core reset reaches them while they set the not-live flag,
+    // and after the reset ERRORS must read 0.
+    $display("reset_core: closes of a version that is not live offered across rst_n falling");
+    repeat (8) close_queue.push_back(6'd50);
+    wait_cycles(3);
+    close_offer_in_reset = 1;
+    core_reset_level(0);
+    repeat (3) @(posedge clk);
+    #(0.3 * clk_period);
+    close_offer_in_reset = 0;
+    rst_n = 1;
+    wait_core_ready();
+    read_expect(REG_ERRORS, {28'd0, model.errors});
+    if (model.errors != 4'b0000) fail("model: ERRORS is not clear after the core reset");
+    read_expect(REG_COUNT + 12'(4 * 50), 0);
 
     // Reset the core in mid-access
     for (int pass = 0; pass < 6; pass++) begin

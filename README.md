@@ -189,6 +189,7 @@ Directed cases in three runs catch mutants that used to survive, or faults that 
 | `+test=scrub_insert` | an insert for set 1 in the idle read right after a scrub read of set 1 that needs no write | a scrubber that holds a set for a bucket write with an empty mask |
 | `+test=reset_core` | PUBLISH, CONTROL, INJECT and BUCKET writes sampled 11 to 22 ns after `rst_n` falls (held 3 cycles), at stepped `pclk` phases, then the reset state, a lookup of bucket 9 and the `close_ready` edge | a register file that arms for a request during the initialization pass |
 | `+test=reset_core` | ID reads cut by a core reset 0.7 to 21.6 ns after their setup phase, with the front end's assertion that the response word holds while the synchronized acknowledge is high | a core reset that changes the response word behind the acknowledge |
+| `+test=reset_core` | closes of a version that is not live offered before `rst_n` falls and taken on the edges after it until `close_ready` falls, then ERRORS and the version's counter read after the reset | a core reset that leaves the counters' not-live flag set, which sets ERRORS bit 0 after the reset |
 
 The held-remap case depends on the delay from an APB write to the slices (about 31 cycles), and
 the scrub cases on the scrubber waiting at set 0 after reset. A latency change of a few cycles
