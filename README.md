@@ -171,7 +171,7 @@ so the next top run needs a build folder that is kept.
 | Clock slew | 60 ps | slice met; top 53.2 ps at TT | -- | slice route 5; top route 11, `signoff run` |
 | SLVT share | at most 35% a level | slice 6.7%, top 22.6%, 9.3% in all | slice 1.55% of cells swapped | `make check-cells` on slice route 5 and top route 11; slice route 5's ECO |
 | Cells | 24,000 a slice, 35,000 top, 209,000 in all | 23,421 a slice, 36,769 top, 224,137 in all | slice 363 resized (1.55%, limit 3%); top 1,229 of 36,777 (3.34%, limit 12%) | `make check-cells` on slice route 5 and top route 11, slice route 5's ECO, `make check-eco-r2` on top revision 2 run 4 |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | top 29/30, 20/20; slice 30/30, 20/20 | same RTL | `make function` (top at commit 665daef) |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | top 29/30, 20/20, lines 98.0%, branches 97.4%; slice 30/30, 20/20 | same RTL | `make function` (top at commit 07f9e97, slice at commit 665daef) |
 
 ## Verification
 
@@ -190,6 +190,10 @@ Directed cases in three runs catch mutants that used to survive, or faults that 
 | `+test=reset_core` | PUBLISH, CONTROL, INJECT and BUCKET writes sampled 11 to 22 ns after `rst_n` falls (held 3 cycles), at stepped `pclk` phases, then the reset state, a lookup of bucket 9 and the `close_ready` edge | a register file that arms for a request during the initialization pass |
 | `+test=reset_core` | ID reads cut by a core reset 0.7 to 21.6 ns after their setup phase, with the front end's assertion that the response word holds while the synchronized acknowledge is high | a core reset that changes the response word behind the acknowledge |
 | `+test=reset_core` | closes of a version that is not live offered before `rst_n` falls and taken on the edges after it until `close_ready` falls, then ERRORS and the version's counter read after the reset | a core reset that leaves the counters' not-live flag set, which sets ERRORS bit 0 after the reset |
+
+The case of closes across `rst_n` falling was added after the last whole `signoff run` of the top
+(commit bbab4db), so it has run in the RTL bench, its mutants and coverage, but not yet at gate
+level on the top's netlists.
 
 The held-remap case depends on the delay from an APB write to the slices (about 31 cycles), and
 the scrub cases on the scrubber waiting at set 0 after reset. A latency change of a few cycles
